@@ -34,8 +34,8 @@ Port                   Dir  Width  Function
 ``m_axis_tvalid``      out  1      Result beat valid
 ``m_axis_tready``      in   1      Result beat accepted
 ``scan_enable``        in   1      Scan shift, and test enable of every clock gate
-``scan_in``            in   24     Scan chain inputs
-``scan_out``           out  24     Scan chain outputs
+``scan_in``            in   32     Scan chain inputs
+``scan_out``           out  32     Scan chain outputs
 =====================  ===  =====  ==============================================
 
 A beat transfers on a rising edge of ``clk`` at which both ``tvalid`` and
@@ -115,8 +115,11 @@ arrives while it waits or is being selected.
 A malformed configuration packet sets the configuration error. While the error
 stands, every channel group is answered with one result beat that has the
 configuration error bit set, and no group is selected. The next well-formed
-configuration packet, or a reset, clears the error. The weights, threshold and
-layer count that a malformed packet delivered never take effect.
+configuration packet, or a reset, clears the error. The weights that a
+malformed packet delivered are written into the pending configuration but are
+never used, because every group is refused until a well-formed packet rewrites
+all nine beats. Threshold and layer count are taken only from beat 8 of a
+well-formed packet.
 
 2.4 Flow control
 ----------------
@@ -229,5 +232,7 @@ End of selection and first beat of the next    The freed set can be claimed in t
 group in the same cycle                        after the end, never in the same cycle
 Result back-pressure                           Selection pauses at the next layer. Loading goes
                                                on while a bank set is free
-Reset and a beat in the same cycle             The beat is not accepted
+Reset and a beat at edge E                     The beat transfers, since the handshake
+                                               outputs fall only after edge E, and is
+                                               discarded with the partial packet
 =============================================  ==============================================

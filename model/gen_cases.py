@@ -313,7 +313,7 @@ def case_malformed():
 
 def case_random():
     rng = random.Random(1008)
-    case = Case("random", 0x8, "Random configurations and channels with drops and a saturated basis value.")
+    case = Case("random", 0x8, "Random groups with drops, a saturated basis value and tied metrics.")
     for index, clusters in enumerate((6, 24, 10)):
         weights = random_weights(rng, 0, 0xFFFF)
         channel = clustered_channel(rng, clusters, rng.randint(200, 900))
@@ -331,12 +331,27 @@ def case_random():
         case.config(weights, rng.randint(0x2000, 0x9000), rng.randint(3, 15))
         case.group(channel, spare=rng.getrandbits(32))
 
+    # Equal metrics: copies of the strongest user in one batch and in a
+    # later batch, then in the last batch of the round alone
+    for copies in ((9, 10, 41), (61, 62)):
+        channel = clustered_channel(rng, 12, 400)
+        strongest = [(2 * i, 2 * q) for i, q in channel[copies[-1]]]
+        for user in copies:
+            channel[user] = list(strongest)
+        case.config([UNIT_WEIGHT] * USERS, 0x6000, 2)
+        case.group(channel, spare=rng.getrandbits(32))
+
     results, groups = case.run()
     picked = selections(groups)
-    dropped = [len(selection.dropped_users()) for selection in picked]
-    assert len(dropped) == 3 and sum(1 for count in dropped if count) >= 2
+    dropped = [len(selection.dropped_users()) for selection in picked[:3]]
+    assert len(picked) == 5 and sum(1 for count in dropped if count) >= 2
     assert picked[0].layers[0].user == 17
     assert picked[0].bases[0].vector[23] == (2047, 0)
+    assert picked[3].layers[0].user == 9
+    assert picked[4].layers[0].user == 61
+    for selection, copies in zip(picked[3:], ((9, 10, 41), (61, 62))):
+        metrics = [selection.rounds[0].metric[user] for user in copies]
+        assert len(set(metrics)) == 1 and metrics[0] == max(selection.rounds[0].metric.values())
     return case, results
 
 
