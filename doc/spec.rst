@@ -187,19 +187,31 @@ value is broadcast to all lanes. A batch takes 64 cycles, and batches are
 issued back to back. Round 0 computes the norms, and later rounds the
 projections, on the same lanes.
 
-After the winner of round k is registered, ``sus_rsqrt`` computes y from its
-residual norm, and the lanes rebuild its residual from its channel words, the
-coefficient bank and the basis bank. The rebuild takes k+1 cycles for each of
-the 16 words of four antennas: one channel word, then one basis word and one
-coefficient for each earlier basis vector. Lane l takes antenna 4w+l of each
-word. ``sus_basis`` normalizes the rebuilt residual by y, writes ``b_k`` into
-the basis registers and, four antennas a word, into the basis bank. The
-projection pass of round k+1 then starts.
+After the winner of round k is registered, and selection goes on,
+``sus_rsqrt`` computes y from its residual norm, one bit a cycle. The lanes
+then rebuild the winner's residual from its channel words, the coefficient
+bank and the basis bank: one channel word, then one basis word and one
+coefficient for each earlier basis vector, for each of the 16 words of four
+antennas. Lane l takes antenna 4w+l of each word. A word takes k+1 cycles,
+and at least four, because ``sus_basis`` normalizes the rebuilt residual one
+antenna a cycle with one multiplier for I and one for Q. The normalized
+values of ``b_k`` are written into the basis registers, and the projection
+pass of round k+1 then starts. ``b_k`` is written into the basis bank, four
+antennas a word, during the first batch of that pass, since the bank is read
+throughout the rebuild.
+
+When no user is left active for round k+1, ``b_k`` is still formed and the
+round has no batch, so it ends without a winner, as in the model.
 
 The last batch of a round presents its LANES results together, and they are
 compared in parallel. The round turnaround, from the last projection leaving
-its lane to the winner's index in its register, is at most 10 cycles. The
-argmax compare-and-update is one cycle.
+its lane to the winner's index in its register, is at most 10 cycles (8 in the
+RTL). The argmax compare-and-update is one cycle.
+
+The two single macros are never read and written in the same pass. The
+coefficient bank is written during projection passes and read only during
+rebuilds, and the basis bank is read during a rebuild and written in the
+following pass.
 
 3.4 Bank reads
 --------------
@@ -207,15 +219,15 @@ argmax compare-and-update is one cycle.
 At LANES = 4 the lanes read one channel word a cycle between them. Lane l
 reads its next word in cycle l of each four-cycle word period, so four lanes
 whose users share one macro still read it in turn, and each lane holds a
-second word register. A lane count above four is not implemented, because
-four lanes meet the throughput requirement and the cell estimate (section 8).
+second word register. Lane counts of five and six are not implemented. Four
+lanes meet the throughput requirement, and the first synthesis at four lanes
+already exceeds the cell estimate (section 8).
 
 3.5 Cycle budget
 ----------------
 
 The requirement is at most 19,500 cycles a selection. The following table
-gives the planned worst case, with no user dropped and 16 layers, at
-LANES = 4.
+gives the worst case, with no user dropped and 16 layers, at LANES = 4.
 
 ==============================================  ======
 Phase                                           Cycles
@@ -223,19 +235,20 @@ Phase                                           Cycles
 Round 0 norm pass, 16 batches of 64             1,024
 Projection passes of rounds 1 to 15, 216        13,824
 batches
-Rebuilds of basis vectors 0 to 14, 16 (k+1)     1,920
-words
-Reciprocal square root and lane fill, 15 x 20   300
-Turnarounds, 16 x 10                            160
-Total                                           17,228
+Rebuilds of basis vectors 0 to 14, 16 words     2,016
+of max(k+1, 4) cycles
+Reciprocal square root, 15 x 21                 315
+Turnarounds, 16 x 8                             128
+Planned total                                   17,307
 ==============================================  ======
 
-About 2,200 cycles are left for pipeline fill between phases. The throughput
-figure is ``FIGURE selection_cycles N`` of the workload run of the testbench:
-the largest selection time of the run, counted at the ports from the later of
-the group's last input beat and the previous group's last result beat, to the
-group's last result beat. The workload holds worst-case groups and keeps
-``m_axis_tready`` high.
+The RTL takes 17,821 cycles for such a group at the ports, the rest being
+pipeline fill between phases and the result beats, so 1,679 cycles of the
+requirement are left. The throughput figure is ``FIGURE selection_cycles N``
+of the workload run of the testbench: the largest selection time of the run,
+counted at the ports from the later of the group's last input beat and the
+previous group's last result beat, to the group's last result beat. The
+workload holds worst-case groups and keeps ``m_axis_tready`` high.
 
 4 Memories
 ==========

@@ -313,7 +313,7 @@ def case_malformed():
 
 def case_random():
     rng = random.Random(1008)
-    case = Case("random", 0x8, "Random groups with drops, a saturated basis value and tied metrics.")
+    case = Case("random", 0x8, "Random groups with drops, a saturated basis value, tied metrics and a zero threshold.")
     for index, clusters in enumerate((6, 24, 10)):
         weights = random_weights(rng, 0, 0xFFFF)
         channel = clustered_channel(rng, clusters, rng.randint(200, 900))
@@ -333,7 +333,7 @@ def case_random():
 
     # Equal metrics: copies of the strongest user in one batch and in a
     # later batch, then in the last batch of the round alone
-    for copies in ((9, 10, 41), (61, 62)):
+    for copies in ((8, 9, 10, 41), (60, 61, 62)):
         channel = clustered_channel(rng, 12, 400)
         strongest = [(2 * i, 2 * q) for i, q in channel[copies[-1]]]
         for user in copies:
@@ -341,15 +341,28 @@ def case_random():
         case.config([UNIT_WEIGHT] * USERS, 0x6000, 2)
         case.group(channel, spare=rng.getrandbits(32))
 
+    # Users exactly orthogonal to the first winner under a zero threshold:
+    # their squared projection is zero, which is not above T o, so they stay
+    channel = [[(0, 0)] + random_vector(rng, 900)[1:] for _ in range(USERS)]
+    channel[5] = [(2000, -1500)] + [(0, 0)] * (ANTENNAS - 1)
+    weights = [0x0100] * USERS
+    weights[5] = 0xFFFF
+    case.config(weights, 0, 2)
+    case.group(channel, spare=rng.getrandbits(32))
+
     results, groups = case.run()
     picked = selections(groups)
     dropped = [len(selection.dropped_users()) for selection in picked[:3]]
-    assert len(picked) == 5 and sum(1 for count in dropped if count) >= 2
+    assert len(picked) == 6 and sum(1 for count in dropped if count) >= 2
+    orthogonal = picked[5]
+    assert orthogonal.layers[0].user == 5 and len(orthogonal.layers) >= 2
+    assert not orthogonal.rounds[1].dropped
+    assert all(orthogonal.rounds[1].squared[user] == 0 for user in orthogonal.rounds[1].squared)
     assert picked[0].layers[0].user == 17
     assert picked[0].bases[0].vector[23] == (2047, 0)
-    assert picked[3].layers[0].user == 9
-    assert picked[4].layers[0].user == 61
-    for selection, copies in zip(picked[3:], ((9, 10, 41), (61, 62))):
+    assert picked[3].layers[0].user == 8
+    assert picked[4].layers[0].user == 60
+    for selection, copies in zip(picked[3:5], ((8, 9, 10, 41), (60, 61, 62))):
         metrics = [selection.rounds[0].metric[user] for user in copies]
         assert len(set(metrics)) == 1 and metrics[0] == max(selection.rounds[0].metric.values())
     return case, results
@@ -358,30 +371,48 @@ def case_random():
 def case_reset_a():
     rng = random.Random(1009)
     case = Case("reset_a", 0x9, "A configuration and two groups, to be cut by a reset.")
-    case.config(random_weights(rng), 0x6000, 13)
+    case.config(random_weights(rng), 0x6000, 4)
     case.group(full_range_channel(rng))
     case.group(clustered_channel(rng, 20, 500))
-    return case, case.run()[0]
+    results, groups = case.run()
+    assert [len(group.selection.layers) for group in groups] == [5, 5]
+    return case, results
 
 
 def case_reset_b():
     rng = random.Random(1010)
     case = Case("reset_b", 0xA, "A configuration and one group, sent after a reset.")
-    case.config(random_weights(rng), 0x5800, 9)
+    case.config(random_weights(rng), 0x5800, 2)
     case.group(clustered_channel(rng, 20, 500))
     results, groups = case.run()
-    assert len(groups[0].selection.layers) == 10
+    assert len(groups[0].selection.layers) == 3
     return case, results
 
 
 def case_first():
     rng = random.Random(1011)
-    case = Case("first", 0xB, "A group under the reset configuration, then a short packet.")
+    case = Case("first", 0xB, "Groups under the reset configuration, then a short packet.")
     case.group(full_range_channel(rng))
+
+    # Under the reset threshold, user 33 is half of user 20 plus a little
+    # noise, so it wins round 1 with a residual of a few LSBs. A threshold
+    # one LSB below 0xFFFF would drop it.
+    near = random.Random(7047)
+    vector = random_vector(near, 2000)
+    noise = near.randint(1, 3)
+    channel = zero_channel()
+    channel[20] = vector
+    channel[33] = [(vi // 2 + near.randint(-noise, noise), vq // 2 + near.randint(-noise, noise))
+                   for vi, vq in vector]
+    case.group(channel)
+
     case.group(full_range_channel(rng), tlast_at=100, length=101)
     results, groups = case.run()
     assert len(groups[0].selection.layers) == 16
-    assert results[-1] == (1, model.pack_result(tag=groups[1].tag, len_err=1))
+    near = groups[1].selection
+    assert [layer.user for layer in near.layers] == [20, 33]
+    assert near.rounds[1].squared[33] * 65536 > 0xFFFE * near.rounds[0].residual[33]
+    assert results[-1] == (1, model.pack_result(tag=groups[2].tag, len_err=1))
     return case, results
 
 
