@@ -289,12 +289,12 @@ banks are unused.
 The block has one clock, ``clk``, and two modes. The following table gives
 them, with the names that the sign-off limits use.
 
-========  ============  ==========================================
-Mode      Period        Case analysis
-========  ============  ==========================================
-``func``  1.25 ns       ``scan_enable`` = 0
-``shift`` 10 ns         ``scan_enable`` = 1, ``rst_n`` = 1
-========  ============  ==========================================
+=========  ============  ==========================================
+Mode       Period        Case analysis
+=========  ============  ==========================================
+``func``   1.25 ns       ``scan_enable`` = 0
+``shift``  10 ns         ``scan_enable`` = 1, ``rst_n`` = 1
+=========  ============  ==========================================
 
 Every flop is a scan flop (SDFH, whose QN output inverts the chain) with a
 synchronous reset where it has one. After scan shift, functional operation
@@ -398,3 +398,125 @@ Total                                              620
 The path leaves about 600 ps, so it closes without a pipeline stage between
 the macro and the lane. Macro inputs need 50 ps of hold at every corner, which
 the flow meets with hold buffers in the channels.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of 3:2 aspect with its long edges north and
+south. Its core is sized for 53% starting utilization, counted as standard
+cells with taps and the macros over the core area, after scan replacement and
+tap insertion. The following table gives the derivation from the first full
+synthesis at four lanes (section 8).
+
+=======================================  ==============
+Quantity                                 Value
+=======================================  ==============
+Standard cells after scan replacement    13,950.3 um2
+Taps                                     211.8 um2
+Macros, 10 x 16.72 x 84.0 um             14,044.8 um2
+Core area at 53%                         53,219 um2
+Core, width x height                     283.6 x 187.7 um
+Die, with a 2.16 um margin               287.9 x 192.0 um
+=======================================  ==============
+
+The outline is fixed at RTL freeze from the area measured then. Until then
+the flow recomputes it from each synthesis.
+
+7.2 Macro row
+-------------
+
+The ten macros stand in one row, flush with the north edge of the core, in
+five facing pairs west to east: (a0, b0), (a1, b1), (a2, b2), (a3, b3) and
+(coefficient, basis). The first of each pair is placed R180 and the second MX,
+so that pins face a shared channel, and ``clk``, ``ce_in``, ``we_in`` and the
+address sit at the south end of each pin edge, next to the logic band. Backs
+of neighbouring pairs abut. The following table gives the row.
+
+=============================================  ========
+Part                                           Width, um
+=============================================  ========
+Ten macros                                     167.2
+Four bank channels of 12 um                    48.0
+Coefficient and basis channel                  22.0
+Row                                            237.2
+Core width                                     283.6
+Left at each end of the row                    23.2
+=============================================  ========
+
+A bank channel holds its pair's set multiplexer and the write drivers. The
+coefficient and basis channel carries about 470 nets with no multiplexer,
+which is why it is 22 um wide. Each channel has a soft placement blockage at
+its mouth. All ten macros stay in the row whatever the core width: if the
+row were wider than the core, the channels would narrow together, and no
+macro moves to a corner of the core, since no corner position fits beside the
+row at this height.
+
+7.3 Logic band and pins
+-----------------------
+
+The logic band below the row is 103.7 um tall and follows the data flow west
+to east: loader and configuration, lanes with the basis registers, norm and
+selection, basis former and results. The input stream and ``scan_in`` pins
+are on the west edge within the band, the result stream and ``scan_out`` on
+the east edge, and ``clk``, ``rst_n`` and ``scan_enable`` on the south edge
+near the centre. West and east pins use M4 and M6, south pins M5.
+
+7.4 Routing and power
+---------------------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
+and M8 and M9 straps for power alone, with the block's supply pins on M9. The
+macros join it by M5 straps across their M4 supply stripes. Static IR drop is
+at most 3% per rail, with every macro taken as active at 3 mW (2.28 mW from
+its Liberty at 800 MHz, plus 0.72 mW that the sign-off limits add).
+
+8 Size and scan
+===============
+
+The requirements estimate about 50,000 placed cells and accept two to six
+lanes. At four lanes, the least that meets the throughput limit, the first
+full synthesis gives 101,653 cells, of which 8,521 are buffers, and 12,664
+flops. The planned size is therefore corrected to the measured one, and the
+lane count stays at four: more lanes would move the size further from the
+estimate. Norm and selection holds most of the cells, with 64 users of
+residual norm, original norm, weight and active flag in flops and four lane
+pipelines of squares, products and compares.
+
+Every flop is a scan flop. At 12,664 flops, 32 chains of 396 flops stay
+under the limit of 500 with room for later growth, so the block has 32
+``scan_in`` and ``scan_out`` ports. Chains are stitched by placement after
+global placement.
+
+9 Threshold voltage and recovery
+================================
+
+The Vt mix is counted over standard-cell instances, with taps, fill and decap
+left out. SLVT must be at most 32% of them and RVT at least 35% on the
+recovered database, which is the one handed over. Synthesis maps to LVT and
+RVT, and SLVT enters only where repair needs it. Clock cells are LVT or SLVT.
+
+The recovery swaps cells to a higher threshold voltage by slack on the closed
+database, without moving, adding or removing a cell, and leaves clock cells
+alone. It keeps the worst setup and hold slack of each mode and corner at
+least that of the closed database. Leakage of both databases is reported at TT
+from the sign-off power check and at SS, 100 C, the hot case of the SoC's
+budget, from the project's own power report.
+
+10 Verification
+===============
+
+The reference model (``model/sus_model.py``) is written from section 2 and the
+interface. Its generator (``model/gen_cases.py``) writes every case file in
+``tests/cases/``, and a self-test checks the model against the rules above and
+against the case files. The self-checking testbench (``tb/``) runs the RTL in
+Verilator with an SRAM model that overwrites, compares every result beat with
+the model's, and checks the AXI4-Stream rules on the output in every run. Its
+runs, and the review items that each covers, are listed in
+``tb/README.rst``.
+
+The sign-off command runs the testbench on the RTL and on both netlists, and
+draws mutants from the RTL. Coverage is held to 90% of lines and branches from
+RTL freeze on.

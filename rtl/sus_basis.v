@@ -310,8 +310,8 @@ module sus_basis (
     assign y_high      = {1'b0, rsqrt_y[16:9]};
 
     reg  [1:0]         scale_valid_q;
-    reg  [1:0]         scale_antenna_q [0:1];
-    reg  [3:0]         scale_word_q    [0:1];
+    reg  [3:0]         scale_antenna_q;
+    reg  [7:0]         scale_word_q;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -321,10 +321,8 @@ module sus_basis (
     end
 
     always @(posedge clk) begin
-        scale_antenna_q[0] <= normalize_antenna_q;
-        scale_antenna_q[1] <= scale_antenna_q[0];
-        scale_word_q[0]    <= normalize_word_q;
-        scale_word_q[1]    <= scale_word_q[0];
+        scale_antenna_q <= {scale_antenna_q[1:0], normalize_antenna_q};
+        scale_word_q    <= {scale_word_q[3:0], normalize_word_q};
     end
 
     // Stage 1, e y split at bit 9 of y
@@ -395,7 +393,7 @@ module sus_basis (
 
     assign collect_copy    = copy_pending_q & copy_take_q;
     assign collect_take    = scale_valid_q[1] | collect_copy;
-    assign collect_antenna = scale_valid_q[1] ? scale_antenna_q[1] : copy_antenna_q[1:0];
+    assign collect_antenna = scale_valid_q[1] ? scale_antenna_q[3:2] : copy_antenna_q[1:0];
     assign collect_value   = scale_valid_q[1] ? {basis_im, basis_re} : basis_value_q;
 
     always @(posedge clk) begin
@@ -410,8 +408,8 @@ module sus_basis (
     end
 
     // The fourth antenna closes the word
-    assign word_write = scale_valid_q[1] & (scale_antenna_q[1] == 2'd3);
-    assign word_index = scale_word_q[1];
+    assign word_write = scale_valid_q[1] & (scale_antenna_q[3:2] == 2'd3);
+    assign word_index = scale_word_q[7:4];
     assign word_data  = {basis_im, basis_re, collect_q};
 
     always @(posedge clk) begin

@@ -228,13 +228,11 @@ module sus_control (
     reg  [1:0]  read_macro_q;
     reg  [7:0]  read_addr_q;
     reg  [6:0]  record_valid_q;
-    reg  [5:0]  record_antenna_q [0:6];
-    reg  [3:0]  record_lanes_q   [0:6];
+    reg  [41:0] record_antenna_q;
+    reg  [27:0] record_lanes_q;
     reg  [1:0]  record_read_q;
-    reg  [1:0]  record_lane_q    [0:1];
+    reg  [3:0]  record_lane_q;
     reg  [1:0]  record_first_q;
-
-    integer stage;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -251,16 +249,10 @@ module sus_control (
     always @(posedge clk) begin
         read_macro_q        <= tick_user[1:0];
         read_addr_q         <= {tick_user[5:2], tick_q[5:2]};
-        record_antenna_q[0] <= tick_q;
-        record_lanes_q[0]   <= read_valid_q;
-        record_lane_q[0]    <= tick_lane;
-        record_first_q[0]   <= (tick_q[5:2] == 4'd0);
-        for (stage = 1; stage < 7; stage = stage + 1) begin
-            record_antenna_q[stage] <= record_antenna_q[stage-1];
-            record_lanes_q[stage]   <= record_lanes_q[stage-1];
-        end
-        record_lane_q[1]  <= record_lane_q[0];
-        record_first_q[1] <= record_first_q[0];
+        record_antenna_q    <= {record_antenna_q[35:0], tick_q};
+        record_lanes_q      <= {record_lanes_q[23:0], read_valid_q};
+        record_lane_q       <= {record_lane_q[1:0], tick_lane};
+        record_first_q      <= {record_first_q[0], (tick_q[5:2] == 4'd0)};
     end
 
     // -------------------------------------------------------------------------
@@ -297,19 +289,19 @@ module sus_control (
     // first antenna of a word, operate six cycles after the read tick
     wire        advance;
 
-    assign advance = record_valid_q[5] & (record_antenna_q[5][1:0] == 2'b00);
+    assign advance = record_valid_q[5] & (record_antenna_q[31:30] == 2'b00);
 
-    assign word_capture      = {4{record_read_q[1]}} & (4'b0001 << record_lane_q[1]);
+    assign word_capture      = {4{record_read_q[1]}} & (4'b0001 << record_lane_q[3:2]);
     assign word_first        = record_first_q[1];
-    assign word_advance      = {4{advance}} & record_lanes_q[5];
+    assign word_advance      = {4{advance}} & record_lanes_q[23:20];
     assign broadcast_valid   = record_valid_q[5] & ~norm_pass;
-    assign broadcast_antenna = record_antenna_q[5];
+    assign broadcast_antenna = record_antenna_q[35:30];
 
-    assign op_valid   = rebuild_state ? {4{rebuild_op_valid}} : ({4{record_valid_q[6]}} & record_lanes_q[6]);
+    assign op_valid   = rebuild_state ? {4{rebuild_op_valid}} : ({4{record_valid_q[6]}} & record_lanes_q[27:24]);
     assign op_mode    = rebuild_state ? rebuild_op_mode  : (norm_pass ? MODE_NORM : MODE_PROJECT);
-    assign op_first   = rebuild_state ? rebuild_op_first : (record_antenna_q[6] == 6'd0);
-    assign op_last    = rebuild_state ? rebuild_op_last  : (record_antenna_q[6] == 6'd63);
-    assign op_antenna = record_antenna_q[6][1:0];
+    assign op_first   = rebuild_state ? rebuild_op_first : (record_antenna_q[41:36] == 6'd0);
+    assign op_last    = rebuild_state ? rebuild_op_last  : (record_antenna_q[41:36] == 6'd63);
+    assign op_antenna = record_antenna_q[37:36];
 
     // -------------------------------------------------------------------------
     // Sequence
