@@ -244,18 +244,33 @@ def case_zero():
 
 def case_drop():
     rng = random.Random(1005)
-    case = Case("drop", 0x5, "Every user but the first winner is dropped in round 1.")
+    case = Case("drop", 0x5, "Every user but the first winner is dropped in round 1, then a round with no active user.")
     vector = random_vector(rng, 1800)
     channel = [near_copy(rng, vector, rng.randint(64, 256), 8) for _ in range(USERS)]
     case.config(random_weights(rng), 0x0800, 15)
+    case.group(channel)
+
+    # Zero threshold: user 1 alone is orthogonal to user 0 and wins round 1,
+    # every other user is dropped, and round 2 has no active user at all
+    channel = [[(rng.randint(200, 900), rng.randint(-900, 900))] + random_vector(rng, 600)[1:]
+               for _ in range(USERS)]
+    channel[0] = [(2000, 1200)] + [(0, 0)] * (ANTENNAS - 1)
+    channel[1] = [(0, 0), (1500, -700)] + [(0, 0)] * (ANTENNAS - 2)
+    weights = [0x0100] * USERS
+    weights[0] = 0xFFFF
+    weights[1] = 0x8000
+    case.config(weights, 0, 15)
     case.group(channel)
 
     results, groups = case.run()
     selection = groups[0].selection
     assert len(selection.layers) == 1 and selection.short
     assert len(selection.rounds[1].dropped) == USERS - 1
-    assert results == [(1, model.pack_result(tag=groups[0].tag, user=selection.layers[0].user,
-                                             norm=selection.layers[0].norm, sel=1, short=1))]
+    assert results[0] == (1, model.pack_result(tag=groups[0].tag, user=selection.layers[0].user,
+                                               norm=selection.layers[0].norm, sel=1, short=1))
+    empty = groups[1].selection
+    assert [layer.user for layer in empty.layers] == [0, 1] and empty.short
+    assert len(empty.rounds) == 3 and not empty.rounds[2].active
     return case, results
 
 
@@ -341,6 +356,18 @@ def case_random():
         case.config([UNIT_WEIGHT] * USERS, 0x6000, 2)
         case.group(channel, spare=rng.getrandbits(32))
 
+    # Copies of one channel whose weights differ in a single bit, so that the
+    # higher index wins only through that bit
+    channel = clustered_channel(rng, 12, 400)
+    strongest = [(2 * i, 2 * q) for i, q in channel[59]]
+    channel[58] = list(strongest)
+    channel[59] = list(strongest)
+    weights = [0x4000] * USERS
+    weights[58] = 0x8000
+    weights[59] = 0x8400
+    case.config(weights, 0x6000, 0)
+    case.group(channel, spare=rng.getrandbits(32))
+
     # Users exactly orthogonal to the first winner under a zero threshold:
     # their squared projection is zero, which is not above T o, so they stay
     channel = [[(0, 0)] + random_vector(rng, 900)[1:] for _ in range(USERS)]
@@ -353,8 +380,9 @@ def case_random():
     results, groups = case.run()
     picked = selections(groups)
     dropped = [len(selection.dropped_users()) for selection in picked[:3]]
-    assert len(picked) == 6 and sum(1 for count in dropped if count) >= 2
-    orthogonal = picked[5]
+    assert len(picked) == 7 and sum(1 for count in dropped if count) >= 2
+    assert [layer.user for layer in picked[5].layers] == [59]
+    orthogonal = picked[6]
     assert orthogonal.layers[0].user == 5 and len(orthogonal.layers) >= 2
     assert not orthogonal.rounds[1].dropped
     assert all(orthogonal.rounds[1].squared[user] == 0 for user in orthogonal.rounds[1].squared)

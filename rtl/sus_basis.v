@@ -75,11 +75,13 @@ module sus_basis (
 
     wire         walk_take;
     wire [5:0]   walk_user;
+    wire [31:0]  walk_coef;
     wire         walk_new_quad;
     wire         stage_write;
 
     assign walk_take     = walk_run_q & coef_valid[walk_lane_q];
     assign walk_user     = coef_user[6*walk_lane_q +: 6];
+    assign walk_coef     = coef_data[32*walk_lane_q +: 32];
     assign walk_new_quad = stage_valid_q & (stage_quad_q != walk_user[5:2]);
     assign stage_write   = (walk_take & walk_new_quad) | (coef_flush & stage_valid_q);
 
@@ -107,8 +109,15 @@ module sus_basis (
     // A new quad writes out the old one in the cycle that replaces it
     always @(posedge clk) begin
         if (walk_take) begin
-            stage_quad_q                          <= walk_user[5:2];
-            stage_data_q[32*walk_user[1:0] +: 32] <= coef_data[32*walk_lane_q +: 32];
+            stage_quad_q <= walk_user[5:2];
+            // Write the user slot through a case rather than an indexed part
+            // select, which the Yosys netlist does not simulate as the RTL does
+            case (walk_user[1:0])
+                2'd0:    stage_data_q[31:0]   <= walk_coef;
+                2'd1:    stage_data_q[63:32]  <= walk_coef;
+                2'd2:    stage_data_q[95:64]  <= walk_coef;
+                default: stage_data_q[127:96] <= walk_coef;
+            endcase
         end
     end
 

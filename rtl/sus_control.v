@@ -165,8 +165,15 @@ module sus_control (
         if (pass_init_q) begin
             remain_q <= norm_pass ? {64{1'b1}} : active;
         end else if (find_run_q) begin
-            pending_valid_q[find_lane_q]          <= found[6];
-            pending_user_q[6*find_lane_q +: 6]    <= found[5:0];
+            pending_valid_q[find_lane_q] <= found[6];
+            // Write the lane slot through a case rather than an indexed part
+            // select, which the Yosys netlist does not simulate as the RTL does
+            case (find_lane_q)
+                2'd0:    pending_user_q[5:0]   <= found[5:0];
+                2'd1:    pending_user_q[11:6]  <= found[5:0];
+                2'd2:    pending_user_q[17:12] <= found[5:0];
+                default: pending_user_q[23:18] <= found[5:0];
+            endcase
             if (found[6])
                 remain_q[found[5:0]] <= 1'b0;
         end

@@ -278,7 +278,12 @@ module lochsa_sus_tb;
             sink_hold--;
             m_axis_tready = 1'b0;
         end else if (chance(1)) begin
-            sink_hold     = 20 + int'(next_random() % 400);
+            // Some holds span a whole round, so that a winner meets a full
+            // output register and the sequencer has to wait
+            if (chance(12))
+                sink_hold = 1500 + int'(next_random() % 2500);
+            else
+                sink_hold = 20 + int'(next_random() % 400);
             m_axis_tready = 1'b0;
         end else begin
             m_axis_tready = chance(60);
