@@ -357,15 +357,17 @@ def case_random():
         case.group(channel, spare=rng.getrandbits(32))
 
     # Copies of one channel whose weights differ in a single bit, so that the
-    # higher index wins only through that bit
+    # higher index wins round 1 only through the stored weight
     channel = clustered_channel(rng, 12, 400)
-    strongest = [(2 * i, 2 * q) for i, q in channel[59]]
+    strongest = [(0, 0)] * 16 + channel[59][16:]
     channel[58] = list(strongest)
     channel[59] = list(strongest)
-    weights = [0x4000] * USERS
+    channel[5] = [(2000, -2000)] * 16 + [(0, 0)] * (ANTENNAS - 16)
+    weights = [0x1000] * USERS
+    weights[5] = 0xFFFF
     weights[58] = 0x8000
     weights[59] = 0x8400
-    case.config(weights, 0x6000, 0)
+    case.config(weights, THRESHOLD_OFF, 1)
     case.group(channel, spare=rng.getrandbits(32))
 
     # Users exactly orthogonal to the first winner under a zero threshold:
@@ -381,7 +383,7 @@ def case_random():
     picked = selections(groups)
     dropped = [len(selection.dropped_users()) for selection in picked[:3]]
     assert len(picked) == 7 and sum(1 for count in dropped if count) >= 2
-    assert [layer.user for layer in picked[5].layers] == [59]
+    assert [layer.user for layer in picked[5].layers] == [5, 59]
     orthogonal = picked[6]
     assert orthogonal.layers[0].user == 5 and len(orthogonal.layers) >= 2
     assert not orthogonal.rounds[1].dropped
