@@ -24,6 +24,7 @@ module xreset_tb;
     reg  [135:0] stim [0:8191];
     reg  [71:0]  result_file [0:255];
     integer      expected;
+    integer      packets;
     integer      beat;
     integer      cycle;
     integer      errors;
@@ -102,8 +103,11 @@ module xreset_tb;
         $readmemh("tests/cases/first.stim", stim);
         $readmemh("tests/cases/first.expect", result_file);
         expected = 0;
-        while (!result_file[expected][71])
+        packets  = 0;
+        while (!result_file[expected][71]) begin
+            packets  = packets + result_file[expected][64];
             expected = expected + 1;
+        end
 
         // Reset with unknown stream inputs
         repeat (2) @(negedge clk);
@@ -114,9 +118,9 @@ module xreset_tb;
         rst_n         = 1'b1;
         checked       = 1;
 
-        // First group under the reset configuration, then a short packet
+        // Groups under the reset configuration, then a short packet
         beat = 0;
-        for (cycle = 0; cycle < 40000 && last_beats < 2; cycle = cycle + 1) begin
+        for (cycle = 0; cycle < 80000 && last_beats < packets; cycle = cycle + 1) begin
             @(negedge clk);
             if (taken)
                 beat = beat + 1;
@@ -135,9 +139,9 @@ module xreset_tb;
             errors = errors + 1;
             $display("XRESET FAIL: %0d result beats, %0d expected", results, expected);
         end
-        if (last_beats < 2) begin
+        if (last_beats < packets) begin
             errors = errors + 1;
-            $display("XRESET FAIL: %0d of 2 result packets ended within %0d cycles", last_beats, cycle);
+            $display("XRESET FAIL: %0d of %0d result packets ended within %0d cycles", last_beats, packets, cycle);
         end
         if (errors == 0)
             $display("XRESET PASS: %0d cycles, %0d result beats, no unknown control output", cycle, results);

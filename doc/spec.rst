@@ -368,7 +368,11 @@ all             shift   4.0 ns, 0               4.0 ns, 0
 ==============  ======  ======================  ======================
 
 Inputs are driven by BUFx4_ASAP7_75t_R and ``clk`` by BUFx8_ASAP7_75t_R, and
-outputs see 10 fF. Setup uncertainty is 38 ps and hold uncertainty 8 ps in
+outputs see 10 fF. The implementation constraints leave ``scan_enable`` free,
+so that hold is repaired on the shift paths, and cut only its setup paths.
+That exception is exact: both sign-off modes hold ``scan_enable`` constant by
+case analysis, and the block changes mode only through a reset (section 5.1),
+so no timed path ever starts at ``scan_enable``. Setup uncertainty is 38 ps and hold uncertainty 8 ps in
 both modes, with 5% OCV on cells and nets and 10% on the macros, whose
 Liberty is typical only. Setup is closed at SS (0.63 V, 100 C) and hold at SS,
 TT and FF.
@@ -469,7 +473,9 @@ near the centre. West and east pins use M4 and M6, south pins M5.
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
 and M8 and M9 straps for power alone, with the block's supply pins on M9. The
-macros join it by M5 straps across their M4 supply stripes. Static IR drop is
+macros join it by M5 straps across their M4 supply stripes. M6 and M8 both
+run east to west, so short M7 straps (0.544 um every 16 um, under the M9
+straps) join them. They take about 7% of the M7 tracks. Static IR drop is
 at most 3% per rail, with every macro taken as active at 3 mW (2.28 mW from
 its Liberty at 800 MHz, plus 0.72 mW that the sign-off limits add).
 

@@ -1,0 +1,147 @@
+# ==============================================================================
+# Makefile                          Lochsa-SUS build
+# ==============================================================================
+
+include flow/settings.mk
+
+THREADS   ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+export THREADS RTL_FILES
+
+STAMPS   = $(RESULTS)/stamps
+LOGS     = $(RESULTS)/logs
+REPORTS  = $(RESULTS)/reports
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: all synth floorplan place early floorplan-check utilization image ci clean FORCE \
+        model-test xreset function-signoff
+.DELETE_ON_ERROR:
+
+all: place
+
+-include tb/tb.mk
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+synth:     $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_3_pdn.odb
+place:     $(RESULTS)/3_3_place.odb
+
+# A stage reruns when the content of its inputs changes. Each stamp holds a
+# digest of its inputs and is rewritten only when that digest differs, so a
+# new date on an unchanged file rebuilds nothing.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | cut -c1-64 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# Run one OpenROAD stage script with its log and run time
+define openroad_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1)"
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+endef
+
+$(STAMPS)/synth.sum: $(RTL_FILES) flow/synth.tcl flow/settings.mk
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo synth
+	@start=$$(date +%s); \
+	yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -n 30 $(LOGS)/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+
+$(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/settings.mk
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call openroad_stage,floorplan)
+
+$(STAMPS)/pins.sum: $(RESULTS)/2_1_floorplan.odb flow/pins.tcl flow/load.tcl $(FLOW_SDC) flow/settings.mk
+$(RESULTS)/2_2_pins.odb: $(STAMPS)/pins.sum
+	$(call openroad_stage,pins)
+
+$(STAMPS)/pdn.sum: $(RESULTS)/2_2_pins.odb flow/pdn.tcl flow/load.tcl $(FLOW_SDC) flow/settings.mk
+$(RESULTS)/2_3_pdn.odb: $(STAMPS)/pdn.sum
+	$(call openroad_stage,pdn)
+
+$(STAMPS)/global_place.sum: $(RESULTS)/2_3_pdn.odb flow/global_place.tcl flow/load.tcl $(FLOW_SDC) flow/settings.mk
+$(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.sum
+	$(call openroad_stage,global_place)
+
+$(STAMPS)/scan.sum: $(RESULTS)/3_1_global_place.odb flow/scan.tcl flow/load.tcl $(FLOW_SDC) flow/settings.mk
+$(RESULTS)/3_2_scan.odb: $(STAMPS)/scan.sum
+	$(call openroad_stage,scan)
+
+$(STAMPS)/place.sum: $(RESULTS)/3_2_scan.odb flow/place.tcl flow/load.tcl $(FLOW_SDC) flow/settings.mk
+$(RESULTS)/3_3_place.odb: $(STAMPS)/place.sum
+	$(call openroad_stage,place)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_DB ?= $(RESULTS)/2_3_pdn.odb
+PLACED_DB    ?= $(RESULTS)/3_3_place.odb
+export FLOORPLAN_DB PLACED_DB
+
+floorplan-check: $(FLOORPLAN_DB) $(PLACED_DB)
+	$(OPENROAD) checks/floorplan.tcl
+
+utilization: $(FLOORPLAN_DB)
+	$(OPENROAD) checks/utilization.tcl
+
+early: $(RESULTS)/3_3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $< --out $(RESULTS)/early -j $(THREADS)
+
+image: $(RESULTS)/3_3_place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/image.tcl
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+XRESET_DIR = build/xreset
+
+model-test:
+	python3 model/test_model.py
+
+xreset: $(RTL_FILES) checks/xreset_tb.v
+	@mkdir -p $(XRESET_DIR)
+	iverilog -g2012 -o $(XRESET_DIR)/sim -s xreset_tb $(RTL_FILES) tb/models/*.v checks/xreset_tb.v
+	vvp -n $(XRESET_DIR)/sim > $(XRESET_DIR)/xreset.log 2>&1 || true
+	@grep -v readmemh $(XRESET_DIR)/xreset.log
+	@grep -q '^XRESET PASS' $(XRESET_DIR)/xreset.log
+
+function-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) \
+	    --out $(RESULTS)/signoff-function
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Every step runs even after a failure, so that one landing shows them all
+CI_STEPS = model-test function-signoff xreset place floorplan-check early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+runs/place.png: $(RESULTS)/3_3_place.odb
+	$(MAKE) image
+	convert $(RESULTS)/reports/3_place.png -resize 720x -colors 64 $@
+
+clean:
+	rm -rf $(RESULTS)
