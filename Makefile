@@ -117,7 +117,7 @@ xreset: $(RTL_FILES) checks/xreset_tb.v
 	@grep -q '^XRESET PASS' $(XRESET_DIR)/xreset.log
 
 function-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(RESULTS)/signoff-function
 
 # ------------------------------------------------------------------------------

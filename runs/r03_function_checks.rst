@@ -61,3 +61,13 @@ control draw (bars 85% and 70%). The remaining survivors are listed as weak
 points in the README: a coefficient never saturates in any case, a clock gate
 inverted on one register group does not change a result at zero delay, and
 the sequencer's batch load on an empty pending list is not observed.
+
+4 Coverage
+==========
+
+``signoff run --only coverage`` at commit 2f47669 gave 98.8% of lines and
+96.3% of branches, with nothing excluded. The branches not reached are the
+saturation arms of the coefficient, the squared projection, the rebuilt
+residual and the basis values, the default arm of the sequencer's state case,
+which no reachable state takes, and three leading-zero ranges of the
+reciprocal square root.

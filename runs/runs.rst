@@ -20,6 +20,7 @@ r02b    none     placement   -110.8     -10,492.5    --    --        --   --    
 r02c    bbb0855  placement   -30.0      -462.9       --    --        --   28,696       r02_placement
 r03     bbb0855  function    --         --           --    --        --   --           r03_function_checks
 r04     bbb0855  four-state  --         --           --    --        --   --           r04_reset_four_state
+r05     bbb0855  placement   --         --           --    --        --   --           r05_floorplan_check
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
 
 The synthesis area is after scan replacement. Runs r02a and r02b were made

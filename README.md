@@ -32,6 +32,7 @@ commit.
 | Leakage of both databases | reported | not measured | |
 | Placed cells | about 50,000 (estimate) | 101,820 at synthesis, corrected | r01, bbb0855 |
 | Mutants caught, all and control | 85% and 70% | 90% and 90% | r03, bbb0855 |
+| Coverage, lines and branches | 90% each | 98.8% and 96.3% | r03, 2f47669 |
 
 The SRAM Liberty is typical only, so every figure that rests on it is an
 estimate.
@@ -50,8 +51,8 @@ The test command is
 
     make ci
 
-which runs the reference model's self-test, sign-off's lock, design, bench
-and mutant checks, the four-state reset check, the flow to the placed
+which runs the reference model's self-test, sign-off's lock, design, bench,
+coverage and mutant checks, the four-state reset check, the flow to the placed
 database, the floorplan check and sign-off's early run on the placed
 database. It takes about 18 minutes on 8 threads. Other targets:
 
@@ -94,4 +95,7 @@ the content of its inputs changes. `build/` may be a link to a cache folder.
   control draw: an inverted lane bit and a stuck write valid in the per-user
   write-back.
 * The cell count is about twice the requirements' estimate (run r01).
-* Coverage is not yet measured; it joins CI at RTL freeze.
+* The coverage figures exclude nothing. The branches not reached are the
+  saturation arms of the coefficient, squared projection, rebuilt residual
+  and basis values, the unreachable default state of the sequencer, and three
+  leading-zero ranges of the reciprocal square root.
