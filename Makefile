@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include flow/settings.mk
+include flow/settings_route.mk
 
 THREADS   ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -13,7 +14,8 @@ LOGS     = $(RESULTS)/logs
 REPORTS  = $(RESULTS)/reports
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan place early floorplan-check utilization image ci clean FORCE \
+.PHONY: all synth floorplan place cts global-route route final eco early floorplan-check \
+        insertion-delay congestion-map utilization image ci clean FORCE \
         model-test xreset function-signoff
 .DELETE_ON_ERROR:
 
@@ -25,9 +27,14 @@ all: place
 # Stages
 # ------------------------------------------------------------------------------
 
-synth:     $(RESULTS)/1_synth.v
-floorplan: $(RESULTS)/2_3_pdn.odb
-place:     $(RESULTS)/3_3_place.odb
+synth:        $(RESULTS)/1_synth.v
+floorplan:    $(RESULTS)/2_3_pdn.odb
+place:        $(RESULTS)/3_3_place.odb
+cts:          $(RESULTS)/4_2_cts_repair.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route:        $(RESULTS)/5_2_route.odb
+final:        $(RESULTS)/6_final.gds
+eco:          $(RESULTS)/6_eco.odb
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a
 # digest of its inputs and is rewritten only when that digest differs, so a
@@ -80,6 +87,29 @@ $(STAMPS)/place.sum: $(RESULTS)/3_2_scan.odb flow/place.tcl flow/load.tcl $(FLOW
 $(RESULTS)/3_3_place.odb: $(STAMPS)/place.sum
 	$(call openroad_stage,place)
 
+ROUTE_INPUTS = flow/corners.tcl flow/load.tcl $(FLOW_SDC) flow/settings_route.mk
+
+$(STAMPS)/cts.sum: $(RESULTS)/3_3_place.odb flow/cts.tcl $(ROUTE_INPUTS)
+$(RESULTS)/4_2_cts_repair.odb: $(STAMPS)/cts.sum
+	$(call openroad_stage,cts)
+
+$(STAMPS)/global_route.sum: $(RESULTS)/4_2_cts_repair.odb flow/global_route.tcl $(ROUTE_INPUTS)
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sum
+	$(call openroad_stage,global_route)
+	-$(OPENROAD) -gui flow/congestion_map.tcl > $(LOGS)/congestion_map.log 2>&1
+
+$(STAMPS)/detail_route.sum: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(ROUTE_INPUTS)
+$(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.sum
+	$(call openroad_stage,detail_route)
+
+$(STAMPS)/final.sum: $(RESULTS)/5_2_route.odb flow/final.tcl flow/load.tcl flow/settings_route.mk
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sum
+	$(call openroad_stage,final)
+
+$(STAMPS)/eco.sum: $(RESULTS)/6_final.gds flow/eco.tcl $(ROUTE_INPUTS)
+$(RESULTS)/6_eco.odb: $(STAMPS)/eco.sum
+	$(call openroad_stage,eco)
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -96,6 +126,15 @@ utilization: $(FLOORPLAN_DB)
 
 early: $(RESULTS)/3_3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(RESULTS)/early -j $(THREADS)
+
+CLOCK_DB ?= $(RESULTS)/4_2_cts_repair.odb
+export CLOCK_DB
+
+insertion-delay: $(CLOCK_DB)
+	$(OPENROAD) checks/insertion_delay.tcl
+
+congestion-map: $(RESULTS)/5_1_grt.odb
+	$(OPENROAD) -gui flow/congestion_map.tcl > $(LOGS)/congestion_map.log 2>&1
 
 image: $(RESULTS)/3_3_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/image.tcl
@@ -145,3 +184,49 @@ runs/place.png: $(RESULTS)/3_3_place.odb
 
 clean:
 	rm -rf $(RESULTS)
+
+# ------------------------------------------------------------------------------
+# Scan and Vt checks
+# ------------------------------------------------------------------------------
+
+DB           ?= $(PLACED_DB)
+CLOSED       ?= $(RESULTS)/6_final.odb
+RECOVERED    ?= $(RESULTS)/7_recovered.odb
+SLVT_MAX_PCT ?= 32
+RVT_MIN_PCT  ?= 35
+SCAN_DIR      = build/scan_shift
+CELL_MODELS   = $(PLATFORM_DIR)/verilog/stdcell
+export DB CLOSED RECOVERED SLVT_MAX_PCT RVT_MIN_PCT SCAN_DIR
+
+.PHONY: scan-shift vt-mix leakage slack-compare recover
+
+# The kit models RVT cells only, and the LVT and SLVT cells of the same name
+# have the same function, so the netlist copy names every cell RVT. Flops get
+# 100 ps to QN, because the clock tree has no delay in simulation and a
+# zero-delay flop would race the flops on later leaves.
+scan-shift: $(DB) checks/scan_shift.tcl checks/scan_shift_tb.v
+	@mkdir -p $(SCAN_DIR)
+	$(OPENROAD) checks/scan_shift.tcl
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/netlist_rvt.v
+	sed 's/buf (QN, int_fwire_IQN);/buf #0.1 (QN, int_fwire_IQN);/' \
+	    $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(SCAN_DIR)/seq_rvt.v
+	grep -q 'buf #0.1 (QN' $(SCAN_DIR)/seq_rvt.v
+	iverilog -g2012 -o $(SCAN_DIR)/sim -s scan_shift_tb checks/scan_shift_tb.v \
+	    $(SCAN_DIR)/netlist_rvt.v $(SCAN_DIR)/seq_rvt.v \
+	    $(filter-out %_SEQ_RVT_TT_220101.v %/dff.v,$(wildcard $(CELL_MODELS)/*.v)) \
+	    tb/models/fakeram_256x128.v 2> $(SCAN_DIR)/iverilog.log || { cat $(SCAN_DIR)/iverilog.log; exit 1; }
+	vvp -n $(SCAN_DIR)/sim +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/scan_shift.log 2>&1 || true
+	@grep -v '\$$finish' $(SCAN_DIR)/scan_shift.log
+	@grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
+
+vt-mix: $(DB)
+	$(OPENROAD) checks/vt_mix.tcl
+
+leakage: $(DB)
+	$(OPENROAD) checks/leakage.tcl
+
+slack-compare: $(CLOSED) $(RECOVERED)
+	$(OPENROAD) checks/slack_compare.tcl
+
+recover: $(CLOSED)
+	$(OPENROAD) flow/recover.tcl

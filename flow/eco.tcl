@@ -1,0 +1,134 @@
+# ==============================================================================
+# eco.tcl                           Timing ECO on the routed block
+# ==============================================================================
+
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+read_stage 6_final.odb
+
+set block   [ord::get_db_block]
+set reports $::env(RESULTS)/reports
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Extraction in this session would drop the router's patches, and the
+# router would then meet them again as violations all over the block. The
+# routed stage's own extraction is read instead, since fill adds no wire.
+read_spef -corner ss $::env(RESULTS)/5_2_route.spef
+read_spef -corner ff $::env(RESULTS)/5_2_route.spef
+
+report_stage 6_eco_before
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -hold \
+    -setup_margin $::env(SETUP_MARGIN_PS) \
+    -hold_margin $::env(HOLD_MARGIN_PS)
+
+# Only new and resized cells may move
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Wires of every net on a new, resized or moved cell are rebuilt
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+global_route -end_incremental
+puts "ECO nets rerouted: [dict size $touched]"
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# The router can stop on a pin that lost its access point beside a new cell
+# (DRT-1231), on a net that was not touched. That net loses its wires too and
+# the router runs again.
+proc route_eco {reports attempts} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $reports/6_eco_drc.rpt \
+                -droute_end_iter $::env(DRT_END_ITERATION) \
+                -verbose 1
+        } result]
+        set log [utl::redirectStringEnd]
+        puts $log
+        if {!$failed} {
+            return
+        }
+        if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} {
+            error $result
+        }
+        set net [[[$block findInst $name] findITerm $pin] getNet]
+        puts "rerouting [$net getName] for $name/$pin"
+        odb::dbWire_destroy [$net getWire]
+    }
+    error "detailed route stopped $attempts times"
+}
+
+# A round with nothing to rebuild skips the router, which takes as long as a
+# full route on a block of this size
+if {[dict size $touched]} {
+    route_eco $reports 3
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+write_def $::env(RESULTS)/6_eco.def
+write_checkpoint 6_eco.odb
+
+# ------------------------------------------------------------------------------
+# Timing after the ECO
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS)/6_eco.spef
+read_spef -corner ss $::env(RESULTS)/6_eco.spef
+read_spef -corner ff $::env(RESULTS)/6_eco.spef
+
+report_stage 6_eco
