@@ -316,8 +316,11 @@ are written.
 
 Clock gates are ICG cells in ``sus_clock_gate``, with SE on ``scan_enable``,
 on each user's register group in ``sus_select``, the basis registers, the
-pending configuration and idle lanes. A gate is sized by the flow to drive its
-group, so it takes the place of a leaf buffer rather than adding a stage.
+pending configuration and idle lanes. Each gate drives its registers directly,
+so it takes the place of a leaf buffer rather than adding a stage. The clock
+tree stage splits a group of more than 32 registers by location among copies
+of its gate, which share the enables, and gives a copy of more than 16
+registers an ICGx8DC. The 156 gates of the RTL become 416 in the layout.
 
 5.4 Insertion delay budget
 --------------------------
@@ -346,7 +349,10 @@ Margin to 350 ps                           102
 =========================================  =========
 
 The margin covers a fourth trunk level, should the tree builder need one,
-and the larger loads of the macro clock pins (about 25 fF each).
+and the larger loads of the macro clock pins (about 25 fF each). On the
+routed database of run r07 the latest pins at SS are 263 ps for free flops,
+327 ps for gated flops and 274 ps for macro clock pins, without derates, and
+343 ps for gated flops with the 5% late derate.
 
 6 Timing budgets
 ================

@@ -8,25 +8,36 @@ Lochsa-SUS runs
 ==========================================
 
 Every run that decided something is listed below, with its record. Timing
-is setup at SS with the flow constraints, and area is the standard-cell area
-that the stage reports. A dash marks a figure that the run does not produce.
+is setup at SS, and hold at FF, with the flow constraints unless the row says
+sign-off. Area is the design area with macros and taps. A dash marks a figure
+that the run does not produce.
 
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
 Run     Commit   Stage       WNS, ps    TNS, ps      Hold  Overflow  DRC  Area, um2    Record
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
-r01     bbb0855  synthesis   --         --           --    --        --   13,970.5     r01_first_synthesis
+r01     bbb0855  floorplan   --         --           --    --        --   28,227       r01_first_synthesis
 r02a    none     placement   -758.2     --           --    --        --   --           r02_placement
 r02b    none     placement   -110.8     -10,492.5    --    --        --   --           r02_placement
 r02c    bbb0855  placement   -30.0      -462.9       --    --        --   28,696       r02_placement
 r03     bbb0855  function    --         --           --    --        --   --           r03_function_checks
 r04     bbb0855  four-state  --         --           --    --        --   --           r04_reset_four_state
 r05     bbb0855  placement   --         --           --    --        --   --           r05_floorplan_check
+r06     bdfbf77  placement   -30.0      --           --    --        --   --           r06_own_checks
+r07a    5c0a2d5  clock tree  +0.1       0            -1.2  --        --   29,779       r07_clock_tree_and_route
+r07b    5c0a2d5  global      -22.9      -463         +2.2  0         --   29,854       r07_clock_tree_and_route
+r07c    5c0a2d5  sign-off    +2.0       0            -9.8  0         0    29,854       r07_signoff_closed
+r07d    5c0a2d5  ECO         -1.2       -1.2         +6.6  0         0    29,894       r07_clock_tree_and_route
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
 
-The synthesis area is after scan replacement. Runs r02a and r02b were made
+The floorplan area is after scan replacement and taps. Runs r02a and r02b were made
 on the working tree before the flow was first committed, so they name no
 commit. Run r02a is the first placement, whose worst path ran from
 ``scan_enable`` through chained buffers, and run r02b the placement before
 setup repair was added. The
 picture ``place.png`` is the placed block of run r02c, made by
-``make runs/place.png``.
+``make runs/place.png``, and ``congestion.png`` and ``channel.png`` are the
+global route of run r07b from ``make congestion-map``. Run r07c is
+sign-off's timing and layout checks on the routed database before the ECO,
+whose DRC column counts router violations. Runs r06 and r07 were made on
+databases built from the same placement as r02c, before their scripts were
+committed in the commit named.
