@@ -274,6 +274,69 @@ def case_drop():
     return case, results
 
 
+LONE_USER      = 12
+LONE_THRESHOLD = 0xC000
+LONE_GROUPS    = 16
+
+
+def lone_projection(selection, channel):
+    """Squared projection and residual that the lone user would get on its
+    own basis vector, were it still active in the next round."""
+    basis = selection.bases[-1]
+    pi = 0
+    pq = 0
+    for antenna in range(ANTENNAS):
+        ti, tq = model.conj_mul(basis.vector[antenna], channel[LONE_USER][antenna])
+        pi += ti
+        pq += tq
+    coef = (model.sat(model.rnd(pi, 11), 16), model.sat(model.rnd(pq, 11), 16))
+    squared = model.usat(model.rnd(coef[0] * coef[0] + coef[1] * coef[1], 6), 24)
+    return squared, selection.layers[-1].norm - squared
+
+
+def case_lone():
+    rng = random.Random(1013)
+    case = Case("lone", 0xD, "User 12 alone in round 2, then a round with no active user, under result holds.")
+    layouts = []
+    for _ in range(LONE_GROUPS):
+        # Round 0 goes to user 0. Every user near its direction is dropped
+        # in round 1, which leaves the partner, on antennas 1 to 3, and user
+        # 12, small and on antenna 12 alone. The partner wins round 1.
+        partner = rng.choice([user for user in range(1, USERS) if user != LONE_USER])
+        vector = random_vector(rng, 1500)
+        for antenna in (1, 2, 3, LONE_USER):
+            vector[antenna] = (0, 0)
+        channel = [near_copy(rng, vector, rng.randint(64, 240), 6) for _ in range(USERS)]
+        channel[0] = vector
+        channel[partner] = [(0, 0)] * ANTENNAS
+        for antenna in (1, 2, 3):
+            channel[partner][antenna] = (rng.randint(800, 1800), rng.randint(-1800, 1800))
+        channel[LONE_USER] = [(0, 0)] * ANTENNAS
+        channel[LONE_USER][LONE_USER] = (rng.randint(40, 70), rng.randint(-70, 70))
+
+        weights = random_weights(rng, 0x2000, 0x8000)
+        weights[0] = 0xFFFF
+        case.config(weights, LONE_THRESHOLD, 15)
+        case.group(channel)
+        layouts.append((partner, channel))
+
+    results, groups = case.run()
+    for record, (partner, channel) in zip(groups, layouts):
+        selection = record.selection
+        assert [layer.user for layer in selection.layers] == [0, partner, LONE_USER]
+        assert selection.short and len(selection.rounds) == 4
+        assert selection.rounds[2].active == [LONE_USER]
+        assert not selection.rounds[3].active
+
+        # Its own basis vector is shorter than one, because its norm is
+        # below the floor, so the lone user would stay and win once more
+        squared, residual = lone_projection(selection, channel)
+        assert selection.bases[-1].rsqrt.norm < model.RSQRT_FLOOR
+        assert (squared << 16) <= LONE_THRESHOLD * selection.original[LONE_USER]
+        assert squared > 0 and residual > 0
+    return case, results
+
+
 def case_onemacro():
     rng = random.Random(1006)
     case = Case("onemacro", 0x6, "After round 1 only users of bank macro 0 stay active.")
@@ -466,6 +529,7 @@ CASES = [
     case_zero,
     case_drop,
     case_onemacro,
+    case_lone,
     case_malformed,
     case_random,
     case_reset_a,

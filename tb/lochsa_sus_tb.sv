@@ -20,9 +20,12 @@ module lochsa_sus_tb;
     localparam int IDLE_LIMIT      = 40000;
     localparam int RUN_LIMIT       = 400000;
     localparam int ERROR_LIMIT     = 5;
+    localparam int SWEEP_HOLD      = 152;
+    localparam int SWEEP_STEP      = 1;
 
     localparam int SINK_READY  = 0;
     localparam int SINK_RANDOM = 1;
+    localparam int SINK_SWEEP  = 2;
 
     // -------------------------------------------------------------------------
     // Ports
@@ -240,6 +243,8 @@ module lochsa_sus_tb;
     int   sink_mode          = SINK_READY;
     int   sink_hold          = 0;
     logic sink_blocked       = 1'b0;
+    int   sweep_count        = 0;
+    int   sweep_beat         = -1;
 
     // A beat offered at a reset edge counts as sent, as AXI4-Stream has it
     task automatic drive_source();
@@ -269,6 +274,15 @@ module lochsa_sus_tb;
         end
     endtask
 
+    // The sweep holds the beat before each group's last beat for SWEEP_HOLD
+    // cycles, and SWEEP_STEP longer for every later group, so that the next
+    // group starts one cycle later each time, through the cycles at which a
+    // batch of an empty last round would have ended.
+    function automatic logic sweep_due();
+        return m_axis_tvalid && result_total != sweep_beat && expect_queue.size() > 1
+               && !expect_queue[0].last && expect_queue[1].last;
+    endfunction
+
     task automatic drive_sink();
         if (sink_blocked) begin
             m_axis_tready = 1'b0;
@@ -277,6 +291,15 @@ module lochsa_sus_tb;
         end else if (sink_hold > 0) begin
             sink_hold--;
             m_axis_tready = 1'b0;
+        end else if (sink_mode == SINK_SWEEP) begin
+            if (sweep_due()) begin
+                sweep_beat = result_total;
+                sink_hold  = SWEEP_HOLD + SWEEP_STEP * sweep_count - 1;
+                sweep_count++;
+                m_axis_tready = 1'b0;
+            end else begin
+                m_axis_tready = 1'b1;
+            end
         end else if (chance(1)) begin
             // Some holds span a whole round, so that a winner meets a full
             // output register and the sequencer has to wait
@@ -706,7 +729,10 @@ module lochsa_sus_tb;
             "stalls":    run_case("stalls", 30, SINK_RANDOM);
             "random":    run_case("random", 10, SINK_READY);
             "zero":      run_case("zero", 0, SINK_READY);
-            "drop":      run_case("drop", 0, SINK_READY);
+            "drop": begin
+                run_case("drop", 0, SINK_READY);
+                run_case("lone", 0, SINK_SWEEP);
+            end
             "onemacro":  run_case("onemacro", 0, SINK_READY);
             "config": begin
                 run_case("config", 0, SINK_READY);
