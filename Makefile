@@ -33,8 +33,8 @@ place:        $(RESULTS)/3_3_place.odb
 cts:          $(RESULTS)/4_2_cts_repair.odb
 global-route: $(RESULTS)/5_1_grt.odb
 route:        $(RESULTS)/5_2_route.odb
+eco:          $(RESULTS)/5_3_eco.odb
 final:        $(RESULTS)/6_final.gds
-eco:          $(RESULTS)/6_eco.odb
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a
 # digest of its inputs and is rewritten only when that digest differs, so a
@@ -102,13 +102,13 @@ $(STAMPS)/detail_route.sum: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(ROUTE
 $(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.sum
 	$(call openroad_stage,detail_route)
 
-$(STAMPS)/final.sum: $(RESULTS)/5_2_route.odb flow/final.tcl flow/load.tcl flow/settings_route.mk
+$(STAMPS)/eco.sum: $(RESULTS)/5_2_route.odb flow/eco.tcl $(ROUTE_INPUTS)
+$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.sum
+	$(call openroad_stage,eco)
+
+$(STAMPS)/final.sum: $(RESULTS)/5_3_eco.odb flow/final.tcl flow/load.tcl flow/settings_route.mk
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
 	$(call openroad_stage,final)
-
-$(STAMPS)/eco.sum: $(RESULTS)/6_final.gds flow/eco.tcl $(ROUTE_INPUTS)
-$(RESULTS)/6_eco.odb: $(STAMPS)/eco.sum
-	$(call openroad_stage,eco)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -228,5 +228,57 @@ leakage: $(DB)
 slack-compare: $(CLOSED) $(RECOVERED)
 	$(OPENROAD) checks/slack_compare.tcl
 
-recover: $(CLOSED)
-	$(OPENROAD) flow/recover.tcl
+recover: $(RESULTS)/7_recovered.gds
+
+$(STAMPS)/recover.sum: $(RESULTS)/6_final.gds flow/recover.tcl $(ROUTE_INPUTS)
+$(RESULTS)/7_recovered.gds: $(STAMPS)/recover.sum
+	$(call openroad_stage,recover)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels are built to GDS first. Then sign-off judges the two levels side
+# by side, and the own checks run on the database each one is about. Every
+# step runs even after a failure, and the summary gives each verdict.
+SIGNOFF_OUT     = build/signoff
+SIGNOFF_THREADS = 7
+SIGNOFF_FLAGS  ?=
+SIGNOFF_LEVELS = $(DESIGN) $(DESIGN)_recovered
+SIGNOFF_CHECKS = utilization floorplan-check xreset insertion-delay scan-shift \
+                 vt-mix-closed vt-mix-recovered leakage-closed leakage-recovered slack-compare
+
+.PHONY: signoff $(addprefix signoff-own-,$(SIGNOFF_CHECKS))
+
+signoff-own-utilization:      ; $(MAKE) --no-print-directory utilization
+signoff-own-floorplan-check:  ; $(MAKE) --no-print-directory floorplan-check
+signoff-own-xreset:           ; $(MAKE) --no-print-directory xreset
+signoff-own-insertion-delay:  ; $(MAKE) --no-print-directory insertion-delay CLOCK_DB=$(CLOSED)
+signoff-own-scan-shift:       ; $(MAKE) --no-print-directory scan-shift DB=$(CLOSED)
+signoff-own-vt-mix-closed:    ; $(MAKE) --no-print-directory vt-mix DB=$(CLOSED)
+signoff-own-vt-mix-recovered: ; $(MAKE) --no-print-directory vt-mix DB=$(RECOVERED)
+signoff-own-leakage-closed:   ; $(MAKE) --no-print-directory leakage DB=$(CLOSED)
+signoff-own-leakage-recovered:; $(MAKE) --no-print-directory leakage DB=$(RECOVERED)
+signoff-own-slack-compare:    ; $(MAKE) --no-print-directory slack-compare
+
+signoff:
+	$(MAKE) --no-print-directory final recover
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	@for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$level.log 2>&1 & \
+	done; \
+	wait
+	@for level in $(SIGNOFF_LEVELS); do \
+	    cat $(SIGNOFF_OUT)/$$level.log; \
+	    echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)" >> $(SIGNOFF_OUT)/summary.txt; \
+	done
+	@for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory signoff-own-$$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+	        echo "$$check: PASS" >> $(SIGNOFF_OUT)/summary.txt; \
+	    else \
+	        echo "$$check: FAIL" >> $(SIGNOFF_OUT)/summary.txt; \
+	    fi; \
+	done
+	@cat $(SIGNOFF_OUT)/summary.txt
+	@! grep -q -v -E ': (PASS|SIGNOFF PASS|SIGNOFF OPEN)$$' $(SIGNOFF_OUT)/summary.txt

@@ -30,12 +30,9 @@ foreach inst [$block getInsts] {
 # Clock gates
 # ------------------------------------------------------------------------------
 
-# Halve a group of gated pins along its longer side until no part is larger
-# than the limit
-proc split_group {pins limit} {
-    if {[llength $pins] <= $limit} {
-        return [list $pins]
-    }
+# Halve a group of gated pins along its longer side until no part has more
+# pins than the limit or spans more than the diameter
+proc split_group {pins limit diameter} {
     set xs {}
     set ys {}
     foreach pin $pins {
@@ -44,16 +41,21 @@ proc split_group {pins limit} {
     }
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $limit && $width + $height <= $diameter} {
+        return [list $pins]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
     set half   [expr {[llength $sorted] / 2}]
-    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_group [lrange $sorted $half end] $limit]]
+    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit $diameter] \
+                   [split_group [lrange $sorted $half end] $limit $diameter]]
 }
 
 # Each gate drives its registers directly in place of a leaf buffer. A group
-# larger than GATE_GROUP_LIMIT is split by location among copies of its gate,
-# which share the enables.
+# larger than GATE_GROUP_LIMIT, or wider than GATE_GROUP_SPAN_UM in x plus y,
+# is split by location among copies of its gate, which share the enables.
+# Groups of 19 over 89 um gave 125 ps of clock slew at TT.
 set gate_limit $::env(GATE_GROUP_LIMIT)
+set gate_span  [expr {round($::env(GATE_GROUP_SPAN_UM) * [$block getDefUnits])}]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -72,7 +74,7 @@ foreach gate $gates {
         }
     }
     set copy 0
-    foreach group [split_group $pins $gate_limit] {
+    foreach group [split_group $pins $gate_limit $gate_span] {
         if {$copy == 0} {
             set inst $gate
         } else {
@@ -97,7 +99,7 @@ foreach gate $gates {
         $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $inst setPlacementStatus PLACED
 
-        set size [expr {[llength $group] <= 16 ? "ICGx4" : "ICGx8DC"}]
+        set size [expr {[llength $group] <= 8 ? "ICGx4" : "ICGx8DC"}]
         $inst swapMaster [$db findMaster ${size}_ASAP7_75t_$::env(CLOCK_GATE_VT)]
         dict incr gate_sizes $size
         incr copy

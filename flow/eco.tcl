@@ -5,7 +5,7 @@
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-read_stage 6_final.odb
+read_stage 5_2_route.odb
 
 set block   [ord::get_db_block]
 set reports $::env(RESULTS)/reports
@@ -16,11 +16,11 @@ set reports $::env(RESULTS)/reports
 
 # Extraction in this session would drop the router's patches, and the
 # router would then meet them again as violations all over the block. The
-# routed stage's own extraction is read instead, since fill adds no wire.
+# routed stage's own extraction is read instead.
 read_spef -corner ss $::env(RESULTS)/5_2_route.spef
 read_spef -corner ff $::env(RESULTS)/5_2_route.spef
 
-report_stage 6_eco_before
+report_stage 5_3_eco_before
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -31,12 +31,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
 global_route -start_incremental
 
 repair_design
 repair_timing -setup -hold \
-    -setup_margin $::env(SETUP_MARGIN_PS) \
+    -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
     -hold_margin $::env(HOLD_MARGIN_PS)
 
 # Only new and resized cells may move
@@ -89,7 +88,7 @@ proc route_eco {reports attempts} {
         utl::redirectStringBegin
         set failed [catch {
             detailed_route \
-                -output_drc $reports/6_eco_drc.rpt \
+                -output_drc $reports/5_3_eco_drc.rpt \
                 -droute_end_iter $::env(DRT_END_ITERATION) \
                 -verbose 1
         } result]
@@ -114,12 +113,10 @@ if {[dict size $touched]} {
     route_eco $reports 3
 }
 
-filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-write_def $::env(RESULTS)/6_eco.def
-write_checkpoint 6_eco.odb
+write_checkpoint 5_3_eco.odb
 
 # ------------------------------------------------------------------------------
 # Timing after the ECO
@@ -127,8 +124,8 @@ write_checkpoint 6_eco.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS)/6_eco.spef
-read_spef -corner ss $::env(RESULTS)/6_eco.spef
-read_spef -corner ff $::env(RESULTS)/6_eco.spef
+write_spef $::env(RESULTS)/5_3_eco.spef
+read_spef -corner ss $::env(RESULTS)/5_3_eco.spef
+read_spef -corner ff $::env(RESULTS)/5_3_eco.spef
 
-report_stage 6_eco
+report_stage 5_3_eco

@@ -4,7 +4,7 @@
 
 source flow/load.tcl
 
-read_db $::env(RESULTS)/5_2_route.odb
+read_db $::env(RESULTS)/5_3_eco.odb
 
 set reports $::env(RESULTS)/reports
 
@@ -22,6 +22,11 @@ write_checkpoint 6_final.odb
 utl::redirectFileBegin $reports/6_final_area.rpt
 report_design_area
 utl::redirectFileEnd
+
+# Parasitics for the project's own timing checks on the final database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS)/6_final.spef
 
 # ------------------------------------------------------------------------------
 # GDS

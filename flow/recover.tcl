@@ -320,10 +320,6 @@ puts "wrote $recovered"
 
 # Streamed as the final stage streams 6_final.gds, from a DEF and a run-time
 # copy of the kit's .lyt that names every LEF by its full path
-if {![file exists flow/final.tcl] || ![info exists ::env(GDS_FILES)]} {
-    puts "NOTE: no GDS for $recovered, because the flow has no final stage to stream it as"
-    exit 0
-}
 
 set stem [file rootname $recovered]
 write_def $stem.def
@@ -352,3 +348,14 @@ exec klayout -zz \
     -r $::env(FLOW_HOME)/util/def2stream.py \
     > $stem.gds.log 2>@1
 puts "wrote $stem.gds"
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The swap moves no wire, so the recovered database is extracted as the
+# closed one is, for the slack comparison. Extraction drops the router's
+# patches, so it comes after the DEF is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stem.spef

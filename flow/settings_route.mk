@@ -26,15 +26,19 @@ export CTS_WIRE_LAYER     = M5
 export CTS_DISTANCE_UM    = 40
 export CTS_CLUSTER_SIZE   = 16
 export CTS_CLUSTER_DIAMETER_UM = 30
-export GATE_GROUP_LIMIT   = 32
+export GATE_GROUP_LIMIT   = 16
+export GATE_GROUP_SPAN_UM = 30
 export INSERTION_LIMIT_PS = 350
 
 # ------------------------------------------------------------------------------
 # Repair after the tree
 # ------------------------------------------------------------------------------
 
-export SETUP_MARGIN_PS = 0
-export HOLD_MARGIN_PS  = 10
+export SETUP_MARGIN_PS     = 0
+export HOLD_MARGIN_PS      = 10
+
+# Hold buffers of the ECO took 1.2 ps of setup from one endpoint with no margin
+export ECO_SETUP_MARGIN_PS = 5
 
 # ------------------------------------------------------------------------------
 # Global route
