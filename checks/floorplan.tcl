@@ -88,6 +88,7 @@ proc edge_of {block bterm} {
 set utilization_target    53.0
 set utilization_tolerance 0.5
 set aspect_target         1.5
+set frozen_die_um         {288.036 191.970}
 set bank_channel_um       12.0
 set coef_channel_um       22.0
 set narrowest_channel     0.75
@@ -178,6 +179,15 @@ check "outline" {
         error [format "aspect %.3f, long edges must run east-west at 3:2" $aspect]
     }
     format "%.3f x %.3f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect
+}
+
+# The outline was fixed at RTL freeze
+check "frozen outline" {
+    set size [list [format %.3f [um [$die dx]]] [format %.3f [um [$die dy]]]]
+    if {$size ne $frozen_die_um} {
+        error "die [join $size { x }] um, frozen at [join $frozen_die_um { x }] um"
+    }
+    format "%s um" [join $size { x }]
 }
 
 check "macro count" {
