@@ -238,11 +238,13 @@ $(RESULTS)/7_recovered.gds: $(STAMPS)/recover.sum
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels are built to GDS first. Then sign-off judges the two levels side
-# by side, and the own checks run on the database each one is about. Every
-# step runs even after a failure, and the summary gives each verdict.
+# Sign-off judges the closed level while the recovery runs, since the swap
+# takes about 40 minutes, and the recovered level after it. The own checks
+# then run on the database each one is about. Every step runs even after a
+# failure, and the summary gives each verdict.
 SIGNOFF_OUT     = build/signoff
-SIGNOFF_THREADS = 7
+SIGNOFF_THREADS = 6
+RECOVER_THREADS = 8
 SIGNOFF_FLAGS  ?=
 SIGNOFF_LEVELS = $(DESIGN) $(DESIGN)_recovered
 SIGNOFF_CHECKS = utilization floorplan-check xreset insertion-delay scan-shift \
@@ -262,16 +264,18 @@ signoff-own-leakage-recovered:; $(MAKE) --no-print-directory leakage DB=$(RECOVE
 signoff-own-slack-compare:    ; $(MAKE) --no-print-directory slack-compare
 
 signoff:
-	$(MAKE) --no-print-directory final recover
+	$(MAKE) --no-print-directory final
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
-	@for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$level.log 2>&1 & \
-	done; \
+	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & \
+	$(MAKE) --no-print-directory recover THREADS=$(RECOVER_THREADS) && \
+	    signoff run signoff/$(DESIGN)_recovered.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_OUT)/$(DESIGN)_recovered.log 2>&1; \
 	wait
 	@for level in $(SIGNOFF_LEVELS); do \
 	    cat $(SIGNOFF_OUT)/$$level.log; \
-	    echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)" >> $(SIGNOFF_OUT)/summary.txt; \
+	    echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log | cut -d ' ' -f 1-2)" >> $(SIGNOFF_OUT)/summary.txt; \
 	done
 	@for check in $(SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory signoff-own-$$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \

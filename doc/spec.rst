@@ -126,8 +126,11 @@ every antenna,
 
 ``b_k,a = sat(rnd(e_a y, 19 - x), 12)``.
 
-A norm below the floor gives a vector shorter than one, and basis values
-saturate to Q1.11, so no value ever overflows.
+The floor bounds the scale for a small norm. The tracked norm and the energy
+of the rebuilt residual can part by rounding, so a basis vector can be longer
+than one (a norm of 36 has given a squared length of 8.37), and a later
+coefficient can then saturate. Basis values saturate to Q1.11 and coefficients
+to 16 bits, so no value ever overflows.
 
 2.6 Group and configuration
 ---------------------------
@@ -350,9 +353,9 @@ Margin to 350 ps                           102
 
 The margin covers a fourth trunk level, should the tree builder need one,
 and the larger loads of the macro clock pins (about 25 fF each). On the
-routed database of run r07 the latest pins at SS are 263 ps for free flops,
-327 ps for gated flops and 274 ps for macro clock pins, without derates, and
-343 ps for gated flops with the 5% late derate.
+closed database of run r08a the latest pins at SS are 290 ps for free
+flops, 325 ps for gated flops and 293 ps for macro clock pins, without
+derates, and 341 ps for gated flops with the 5% late derate.
 
 6 Timing budgets
 ================
@@ -418,22 +421,26 @@ the flow meets with hold buffers in the channels.
 The outline is a rectangle of 3:2 aspect with its long edges north and
 south. Its core is sized for 53% starting utilization, counted as standard
 cells with taps and the macros over the core area, after scan replacement and
-tap insertion. The following table gives the derivation from the first full
-synthesis at four lanes (section 8).
+tap insertion. The outline was fixed at RTL freeze from the area measured on
+the frozen RTL. The following table gives the derivation.
 
 =======================================  ==============
 Quantity                                 Value
 =======================================  ==============
-Standard cells after scan replacement    13,950.3 um2
+Standard cells after scan replacement    13,970.5 um2
 Taps                                     211.8 um2
 Macros, 10 x 16.72 x 84.0 um             14,044.8 um2
-Core area at 53%                         53,219 um2
-Core, width x height                     283.6 x 187.7 um
-Die, with a 2.16 um margin               287.9 x 192.0 um
+Core area at 53%                         53,239 um2
+Core, width x height                     283.716 x 187.650 um
+Die, with a 2.16 um margin               288.036 x 191.970 um
+Starting utilization                     53.02%
 =======================================  ==============
 
-The outline is fixed at RTL freeze from the area measured then. Until then
-the flow recomputes it from each synthesis.
+The core edges are snapped to the placement grid, so the utilization lands at
+53.02% rather than exactly 53%. The floorplan stage still computes the
+outline from the netlist, and the floorplan check fails if the die moves off
+288.036 x 191.970 um, so that an RTL change after freeze cannot move the
+outline unnoticed.
 
 7.2 Macro row
 -------------
@@ -489,13 +496,17 @@ its Liberty at 800 MHz, plus 0.72 mW that the sign-off limits add).
 ===============
 
 The requirements estimate about 50,000 placed cells and accept two to six
-lanes. At four lanes, the least that meets the throughput limit, the first
-full synthesis gives 101,653 cells, of which 8,521 are buffers, and 12,664
+lanes. At four lanes, the least that meets the throughput limit, synthesis
+of the frozen RTL gives 101,820 cells, of which 8,548 are buffers, and 12,664
 flops. The planned size is therefore corrected to the measured one, and the
 lane count stays at four: more lanes would move the size further from the
 estimate. Norm and selection holds most of the cells, with 64 users of
 residual norm, original norm, weight and active flag in flops and four lane
 pipelines of squares, products and compares.
+
+The RTL is frozen at this size. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and the outline of section 7.1
+stays as it is.
 
 Every flop is a scan flop. At 12,664 flops, 32 chains of 396 flops stay
 under the limit of 500 with room for later growth, so the block has 32

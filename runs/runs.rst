@@ -27,6 +27,9 @@ r07a    5c0a2d5  clock tree  +0.1       0            -1.2  --        --   29,779
 r07b    5c0a2d5  global      -22.9      -463         +2.2  0         --   29,854       r07_clock_tree_and_route
 r07c    5c0a2d5  sign-off    +2.0       0            -9.8  0         0    29,854       r07_signoff_closed
 r07d    5c0a2d5  ECO         -1.2       -1.2         +6.6  0         0    29,894       r07_clock_tree_and_route
+r08     c942dda  global      -13.3      -362         +5.3  0         --   30,201       r08_second_pass
+r08a    c942dda  sign-off    +9.2       0            +9.8  0         0    30,231       r08_signoff_closed
+r08b    none     ECO         --         --           --    0         213  --           r08_second_pass
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
 
 The floorplan area is after scan replacement and taps. Runs r02a and r02b were made
@@ -38,6 +41,9 @@ picture ``place.png`` is the placed block of run r02c, made by
 ``make runs/place.png``, and ``congestion.png`` and ``channel.png`` are the
 global route of run r07b from ``make congestion-map``. Run r07c is
 sign-off's timing and layout checks on the routed database before the ECO,
-whose DRC column counts router violations. Runs r06 and r07 were made on
+whose DRC column counts router violations. Runs r06 to r08 were made on
 databases built from the same placement as r02c, before their scripts were
-committed in the commit named.
+committed in the commit named. Run r08a is sign-off's reading of the closed
+database after the ECO, whose DRC column counts sign-off's routing
+violations. Run r08b is an ECO trial whose legalization failed, so it made no
+database, and its DRC column counts the router's own markers.

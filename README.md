@@ -8,10 +8,11 @@ block with ten 256x128 SRAMs, for 800 MHz at the slow corner.
 
 ![Placed block, run r02c](runs/place.png)
 
-The design is not signed off. The flow runs from RTL to GDS, and sign-off's
-timing and layout checks have run once on the closed database; DRC, LVS,
-the netlist checks, gate-level simulation and the recovered database have
-not.
+The design is not signed off. The flow runs from RTL to GDS, and the closed
+database after the ECO (run r08a) passes sign-off's timing, clock, routing,
+DRC, LVS, netlist and gate-level checks; the scan enable nets of the clock
+gate copies break the slew limit, and stand in signoff/pending. The RTL is
+frozen (section "RTL freeze" below).
 
 ## Targets and results
 
@@ -22,20 +23,21 @@ commit.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Selection time, worst-case group | at most 19,500 cycles | 17,821 cycles | bench workload, r03, bbb0855 |
-| Setup at SS, 800 MHz, with OCV | slack at least 0 | +2.0 ps, sign-off, closed database | r07, 5c0a2d5 |
-| Hold at SS, TT and FF | slack at least 0 | -9.8 ps at FF on 16 endpoints, sign-off; +6.6 ps after the ECO, own extraction | r07, 5c0a2d5 |
-| Clock insertion delay at SS | at most 350 ps | 327 ps worst gated flop, routed (343 ps with derates) | r07, 5c0a2d5 |
-| Clock slew at TT | at most 60 ps | 125.1 ps on 28 of 12,664 pins, sign-off | r07, 5c0a2d5 |
+| Setup at SS, 800 MHz, with OCV | slack at least 0 | +9.2 ps, sign-off, closed database | r08a, c942dda |
+| Hold at SS, TT and FF | slack at least 0 | +9.8 ps at FF, sign-off, closed database | r08a, c942dda |
+| Clock insertion delay at SS | at most 350 ps | 325 ps worst gated flop, routed (341 ps with derates) | r08a, c942dda |
+| Clock slew at TT | at most 60 ps | 35.2 ps, sign-off | r08a, c942dda |
+| Signal slew | Liberty's 320 ps | 387.6 ps at SS on 95 scan enable pins of clock gate copies, sign-off (pending) | r08a, c942dda |
 | Starting utilization | 53% | 53.02% | r01, bbb0855 |
-| Outline | 3:2, long edges north and south | 288.0 x 192.0 um die | r01, bbb0855 |
+| Outline | 3:2, long edges north and south | 288.036 x 191.970 um die, frozen | r01, 06fd09f |
 | Scan chains | at most 500 flops | 32 chains of 395 to 396 | r02c, bbb0855 |
-| SLVT share, recovered database | at most 32% | not built (2.4% on the closed database at global route) | r07, 5c0a2d5 |
-| RVT share, recovered database | at least 35% | not built (79.9% on the closed database at global route) | r07, 5c0a2d5 |
-| Static IR drop per rail | at most 3% | 0.78%, sign-off, fed over the M9 pins | r07, 5c0a2d5 |
-| Power on the workload at TT | reported | 55.3 mW, of which 30.1 mW in the macros | r07, 5c0a2d5 |
-| Leakage of both databases | reported at TT and SS | 1.38 mW at TT on the closed database, macros included; SS and the recovered database not measured | r07, 5c0a2d5 |
-| Placed cells | about 50,000 (estimate) | 101,820 at synthesis, 125,305 after the ECO, corrected | r01, r07 |
-| Mutants caught, all and control | 85% and 70% | 90% and 90% | r03, bbb0855 |
+| SLVT share, recovered database | at most 32% | see run r09 | r09 |
+| RVT share, recovered database | at least 35% | see run r09 | r09 |
+| Static IR drop per rail | at most 3% | 1.55% VDD, 1.39% VSS, sign-off, fed at the bump checkerboard | r08a, 06fd09f |
+| Power on the workload at TT | reported | 58.78 mW, of which 30.05 mW in the macros | r08a, c942dda |
+| Leakage of both databases | reported at TT and SS | 1.38 mW at TT on the closed database, macros included; see run r09 | r08a, r09 |
+| Placed cells | about 50,000 (estimate) | 101,820 at synthesis, 118,320 placed without taps and fill, corrected | r01, r08a |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 95% | sign-off mutants, ee10fb8 |
 | Coverage, lines and branches | 90% each | 98.8% and 96.3% | r03, 2f47669 |
 
 The SRAM Liberty is typical only, so every figure that rests on it is an
@@ -64,9 +66,10 @@ database. It takes about 18 minutes on 8 threads. Other targets:
 |---|---|
 | `make sim` | every testbench run in Verilator, with the throughput figure |
 | `make synth`, `floorplan`, `place` | the flow to that stage, in build/lochsa_sus |
-| `make cts`, `global-route`, `route`, `final`, `eco` | clock tree, routing, fill and GDS, and the ECO round |
+| `make cts`, `global-route`, `route`, `eco`, `final` | clock tree, routing, the ECO round on the routed database, fill and GDS of the closed database |
+| `make recover` | the Vt recovery swap on the closed database, with its GDS |
+| `make signoff` | both databases to GDS, `signoff run` on both levels and every own check, with a summary in build/signoff/summary.txt (several hours from an empty build) |
 | `make insertion-delay`, `scan-shift`, `vt-mix`, `leakage`, `slack-compare` | the project's own checks on a database |
-| `make recover` | the Vt recovery swap on the closed database |
 | `make floorplan-check`, `utilization` | the floorplan and scan targets, the Vt split |
 | `make xreset` | the four-state reset check in Icarus |
 | `make early` | `signoff run --early` on the placed database |
@@ -90,28 +93,48 @@ the content of its inputs changes. `build/` may be a link to a cache folder.
 | doc/ | specification, interface, review table |
 | runs/ | table of runs, run records and the layout picture |
 
+## RTL freeze
+
+The RTL is frozen at commit ee10fb8. Synthesis gives 101,820 cells and 12,664
+flops. After scan replacement and tap insertion the standard cells take
+13,970.5 um2 and the taps 211.8 um2, and with the ten macros (14,044.8 um2)
+53% utilization gives a core of 283.716 x 187.650 um and a 3:2 die of
+288.036 x 191.970 um (specification, section 7.1). The floorplan check holds
+the die to that outline. A later change to rtl/ needs a reason from a
+report, a review or a failing test. Coverage is part of CI from here on.
+
 ## Open items and known weaknesses
 
 The misses that sign-off has shown stand in signoff/pending with their
 figures. Beyond those:
 
-* DRC, LVS, equivalence, the netlist structure and crossing checks, and
-  gate-level simulation have not run. The GDS of the closed database was
-  streamed before the ECO, and sign-off has not seen the ECO database.
-* The recovery swap and the recovered level's sign-off have not run on a
-  routed database (run r06 tried the swap on the placed one).
-* The IR drop is fed over the block's M9 pins, not over the SoC's bump
-  positions, so it reads low.
-* Three mutants over all modules survive (run r03): a coefficient never
-  saturates in any case, since basis vectors are of unit norm; a clock gate
-  inverted on one register group does not change a result at zero delay; and
-  a batch load on an empty pending list is not observed. Two survive in the
-  control draw: an inverted lane bit and a stuck write valid in the per-user
-  write-back.
+* `make signoff` has not yet run to its end in one invocation. The closed
+  level's full sign-off, the recovery and the own checks were started from
+  its steps on the build of run r08a; their outcome is in runs/runs.rst
+  where a run finished.
+* The scan enable nets of the 1,370 clock gate copies break the slew limit
+  (run r08a). Repair with a slew margin in the ECO fixed them, but sized up
+  cells that the ECO holds in place, and legalization failed on four
+  overlaps (run r08b). The ECO must leave resized cells free to move.
+* After the ECO the router's own report keeps markers (87 in run r08a) that
+  sign-off's routing check and the DRC deck do not find. They were not
+  traced one by one, and the deck runs on 116 of 580 windows.
+* The IR drop assumes supply bumps of 16 um in a checkerboard, 24 um apart
+  along rows 48 um apart (signoff/lochsa_sus.toml). Chip integration must
+  give at least that density over the block.
+* Three mutants survive: a coefficient saturation constant (saturation is
+  reachable, but a saturated coefficient zeroes the residual either way, and
+  that user never wins again), a clock gate inverted on one register group
+  (the register takes the same value half a cycle early, and is never read
+  sooner than 111 cycles after its write), and an inverted write-back lane
+  bit that only differs while no write-back runs.
 * The coverage figures exclude nothing. The branches not reached are the
   saturation arms of the coefficient, squared projection, rebuilt residual
   and basis values, the unreachable default state of the sequencer, and three
   leading-zero ranges of the reciprocal square root.
+* The `lone` case kills the pending-list mutant only while a hold of 159 to
+  161 cycles reaches it. A change of the pipeline latency by more than about
+  six cycles needs a new sweep range (tb/README.rst, section 5).
 * The cell count is about twice the requirements' estimate (run r01).
-* Setup after the ECO reads -1.2 ps on one endpoint in the flow's own
-  extraction (run r07).
+* The recovery measures slack on estimated parasitics; the slack comparison
+  reads the extracted SPEF of both databases.
