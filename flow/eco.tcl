@@ -33,22 +33,30 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_design
+# The margin covers the global routes' reading of slew, about 90 ps under
+# the extracted one on the scan enable nets of the clock gate copies (run r08)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT)
 repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
     -hold_margin $::env(HOLD_MARGIN_PS)
 
-# Only new and resized cells may move
+# Only new and resized cells may move: a cell keeps its place while it
+# holds both its master and its location, and is freed again afterwards. A
+# resized cell left locked overlapped its neighbours (DPL-0033, run r08).
+set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
+puts "ECO cells held in place: [llength $locked]"
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
 # Wires of every net on a new, resized or moved cell are rebuilt

@@ -35,7 +35,8 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
 global_route -start_incremental
-repair_design
+# The margin covers the global routes' reading of slew (settings_route.mk)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT)
 repair_timing -setup -hold \
     -setup_margin $::env(SETUP_MARGIN_PS) \
     -hold_margin $::env(HOLD_MARGIN_PS)

@@ -40,6 +40,11 @@ export HOLD_MARGIN_PS      = 10
 # Hold buffers of the ECO took 1.2 ps of setup from one endpoint with no margin
 export ECO_SETUP_MARGIN_PS = 5
 
+# Slew margin of repair on global routes (global_route, eco), in percent of
+# the limit: the scan enable nets of the clock gate copies read about 90 ps
+# faster there than extracted, and 95 pins broke the 320 ps limit in run r08
+export ROUTE_SLEW_MARGIN_PCT = 25
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
