@@ -30,6 +30,8 @@ r07d    5c0a2d5  ECO         -1.2       -1.2         +6.6  0         0    29,894
 r08     c942dda  global      -13.3      -362         +5.3  0         --   30,201       r08_second_pass
 r08a    c942dda  sign-off    +9.2       0            +9.8  0         0    30,231       r08_signoff_closed
 r08b    none     ECO         --         --           --    0         213  --           r08_second_pass
+r09a    4c9d89d  sign-off    +8.9       0            +9.3  0         0    30,266       r09_make_signoff
+r09b    4c9d89d  recovered   -154.2     -36,670      --    0         0    30,266       r09_make_signoff
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
 
 The floorplan area is after scan replacement and taps. Runs r02a and r02b were made
@@ -45,5 +47,8 @@ whose DRC column counts router violations. Runs r06 to r08 were made on
 databases built from the same placement as r02c, before their scripts were
 committed in the commit named. Run r08a is sign-off's reading of the closed
 database after the ECO, whose DRC column counts sign-off's routing
-violations. Run r08b is an ECO trial whose legalization failed, so it made no
+violations. Runs r09a and r09b are sign-off's reading of the closed and the
+recovered database of ``make signoff`` from an empty build; r09b's hold
+column is left out because the run's summary names only its setup miss.
+Run r08b is an ECO trial whose legalization failed, so it made no
 database, and its DRC column counts the router's own markers.

@@ -8,11 +8,13 @@ block with ten 256x128 SRAMs, for 800 MHz at the slow corner.
 
 ![Placed block, run r02c](runs/place.png)
 
-The design is not signed off. The flow runs from RTL to GDS, and the closed
-database after the ECO (run r08a) passes sign-off's timing, clock, routing,
-DRC, LVS, netlist and gate-level checks; the scan enable nets of the clock
-gate copies break the slew limit, and stand in signoff/pending. The RTL is
-frozen (section "RTL freeze" below).
+The design is not signed off. `make signoff` ran from an empty build to the
+end (run r09). The closed database passes sign-off's timing, clock, routing,
+DRC, LVS, netlist and gate-level checks; 14 scan enable pins of clock gate
+copies break the slew limit by up to 21 ps. The recovered database misses
+setup by 154 ps at SS, because the recovery judges slack on placement
+estimates. Both misses stand in signoff/pending. The RTL is frozen (section
+"RTL freeze" below).
 
 ## Targets and results
 
@@ -23,20 +25,20 @@ commit.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Selection time, worst-case group | at most 19,500 cycles | 17,821 cycles | bench workload, r03, bbb0855 |
-| Setup at SS, 800 MHz, with OCV | slack at least 0 | +9.2 ps, sign-off, closed database | r08a, c942dda |
-| Hold at SS, TT and FF | slack at least 0 | +9.8 ps at FF, sign-off, closed database | r08a, c942dda |
-| Clock insertion delay at SS | at most 350 ps | 325 ps worst gated flop, routed (341 ps with derates) | r08a, c942dda |
-| Clock slew at TT | at most 60 ps | 35.2 ps, sign-off | r08a, c942dda |
-| Signal slew | Liberty's 320 ps | 387.6 ps at SS on 95 scan enable pins of clock gate copies, sign-off (pending) | r08a, c942dda |
+| Setup at SS, 800 MHz, with OCV | slack at least 0 | +8.9 ps closed, -154.2 ps recovered (pending), sign-off | r09, 4c9d89d |
+| Hold at SS, TT and FF | slack at least 0 | +9.3 ps at FF, sign-off, closed database | r09, 4c9d89d |
+| Clock insertion delay at SS | at most 350 ps | 326.2 ps worst gated flop, routed (342.5 ps with derates) | r09, 4c9d89d |
+| Clock slew at TT | at most 60 ps | 31.5 ps, sign-off | r09, 4c9d89d |
+| Signal slew | Liberty's 320 ps | 332.1 ps at SS on 14 scan enable pins of clock gate copies (340.9 ps at FF), sign-off (pending) | r09, 4c9d89d |
 | Starting utilization | 53% | 53.02% | r01, bbb0855 |
 | Outline | 3:2, long edges north and south | 288.036 x 191.970 um die, frozen | r01, 06fd09f |
 | Scan chains | at most 500 flops | 32 chains of 395 to 396 | r02c, bbb0855 |
-| SLVT share, recovered database | at most 32% | see run r09 | r09 |
-| RVT share, recovered database | at least 35% | see run r09 | r09 |
-| Static IR drop per rail | at most 3% | 1.55% VDD, 1.39% VSS, sign-off, fed at the bump checkerboard | r08a, 06fd09f |
-| Power on the workload at TT | reported | 58.78 mW, of which 30.05 mW in the macros | r08a, c942dda |
-| Leakage of both databases | reported at TT and SS | 1.38 mW at TT on the closed database, macros included; see run r09 | r08a, r09 |
-| Placed cells | about 50,000 (estimate) | 101,820 at synthesis, 118,320 placed without taps and fill, corrected | r01, r08a |
+| SLVT share, recovered database | at most 32% | 0.48% of 118,601 cells | r09, 4c9d89d |
+| RVT share, recovered database | at least 35% | 93.98% | r09, 4c9d89d |
+| Static IR drop per rail | at most 3% | 1.54% VDD, 1.39% VSS, sign-off, fed at the bump checkerboard | r09, 4c9d89d |
+| Power on the workload at TT | reported | 58.79 mW, of which 30.06 mW in the macros | r09, 4c9d89d |
+| Leakage of both databases | reported at TT and SS | closed 1.380 mW at TT, 2.097 mW at SS 100 C; recovered 1.322 and 1.641 mW; macros 1.289 mW of each (typical view) | r09, 4c9d89d |
+| Placed cells | about 50,000 (estimate) | 101,820 at synthesis, 118,601 routed without taps and fill, corrected | r01, r09 |
 | Mutants caught, all and control | 85% and 70% | 93.3% and 95% | sign-off mutants, ee10fb8 |
 | Coverage, lines and branches | 90% each | 98.8% and 96.3% | r03, 2f47669 |
 
@@ -108,15 +110,14 @@ report, a review or a failing test. Coverage is part of CI from here on.
 The misses that sign-off has shown stand in signoff/pending with their
 figures. Beyond those:
 
-* `make signoff` has not yet run to its end in one invocation. The closed
-  level's full sign-off, the recovery and the own checks were started from
-  its steps on the build of run r08a; their outcome is in runs/runs.rst
-  where a run finished.
-* The scan enable nets of the 1,370 clock gate copies break the slew limit
-  (run r08a). Repair with a slew margin in the ECO fixed them, but sized up
-  cells that the ECO holds in place, and legalization failed on four
-  overlaps (run r08b). The ECO must leave resized cells free to move.
-* After the ECO the router's own report keeps markers (87 in run r08a) that
+* The recovery judges slack on placement estimates and leaves the recovered
+  database 154.2 ps short of setup at SS on 643 endpoints (run r09). It has
+  to read the routed extraction (``6_final.spef``) before it swaps. The slack
+  comparison fails with it.
+* 14 scan enable pins of clock gate copies break the slew limit by up to
+  21 ps at SS (run r09), after a 25% slew margin in repair on global routes
+  and in the ECO took them from 95 pins at up to 387.6 ps (run r08).
+* After the ECO the router's own report keeps markers (742 in run r09) that
   sign-off's routing check and the DRC deck do not find. They were not
   traced one by one, and the deck runs on 116 of 580 windows.
 * The IR drop assumes supply bumps of 16 um in a checkerboard, 24 um apart
