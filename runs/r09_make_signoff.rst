@@ -106,13 +106,25 @@ is in signoff/pending.
 5 Own checks
 ============
 
-The own checks were run by their ``make signoff-own-*`` steps, by hand,
-beside the sign-off runs of ``make signoff`` (the closed ones while the
-recovery ran, the recovered ones while the recovered level was being signed
-off), on ``6_final.odb`` (closed) and ``7_recovered.odb`` (recovered). The
-own-check steps inside ``make signoff`` and its summary had not run when
-this record was written; ``make signoff`` has therefore still not been seen
-to its end.
+The own checks were first run by their ``make signoff-own-*`` steps by hand
+beside the sign-off runs, on ``6_final.odb`` (closed) and ``7_recovered.odb``
+(recovered); ``make signoff`` then ran them again after both levels and
+ended with exit status 1. Its summary (``build/signoff/summary.txt``)::
+
+    lochsa_sus: SIGNOFF OPEN
+    lochsa_sus_recovered: SIGNOFF FAIL
+    utilization: PASS
+    floorplan-check: PASS
+    xreset: PASS
+    insertion-delay: PASS
+    scan-shift: PASS
+    vt-mix-closed: PASS
+    vt-mix-recovered: PASS
+    leakage-closed: PASS
+    leakage-recovered: PASS
+    slack-compare: FAIL
+
+The figures below are from the runs by hand.
 
 * insertion delay at SS, extracted: flops 252.5 to 287.8 ps, gated flops
   244.5 to 326.2 ps, macros 276.7 to 291.1 ps; 302.2, 342.5 and 305.7 ps
@@ -124,8 +136,7 @@ to its end.
 * starting utilization 53.02%; floorplan check 18 of 18 passed.
 * Vt mix, recovered: SLVT 0.48%, LVT 5.54%, RVT 93.98%, pass.
 * leakage, recovered: 1,322.2 uW at TT 25 C and 1,641.4 uW at SS 100 C.
-* four-state reset check: passed in the CI run of commit 4c9d89d on a clean
-  clone (``ci: xreset passed``); it was not rerun on this build.
+* four-state reset check: pass (summary above).
 * slack comparison: FAIL, 3 of 6 scenes lose worst slack. Its table::
 
     Mode   Corner   Setup (ps)    Recovered    Hold (ps)    Recovered  Result
@@ -158,8 +169,7 @@ PLACED_DB=<copy>``, exit status 2)::
 7 Not checked
 =============
 
-* The own-check steps and summary of ``make signoff`` had not finished when
-  this record was written. The recovered level's setup row was added to
+* The recovered level's setup row was added to
   signoff/pending after its run had started, so that run names it failed.
 * The router's 742 ECO markers were not traced one by one.
 * The disagreement between the slack comparison and sign-off on the closed

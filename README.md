@@ -9,7 +9,8 @@ block with ten 256x128 SRAMs, for 800 MHz at the slow corner.
 ![Placed block, run r02c](runs/place.png)
 
 The design is not signed off. `make signoff` ran from an empty build to the
-end (run r09). The closed database passes sign-off's timing, clock, routing,
+end (run r09) and exits 1: closed level SIGNOFF OPEN, recovered level
+SIGNOFF FAIL, every own check passing except the slack comparison. The closed database passes sign-off's timing, clock, routing,
 DRC, LVS, netlist and gate-level checks; 14 scan enable pins of clock gate
 copies break the slew limit by up to 21 ps. The recovered database misses
 setup by 154 ps at SS, because the recovery judges slack on placement
