@@ -2,10 +2,48 @@
 # eco.tcl                           Timing ECO on the routed block
 # ==============================================================================
 
+# The ECO runs in rounds, each in an OpenROAD session of its own, because
+# extraction drops the router's patches from the session's database and a
+# later route in the same session would meet them as violations all over the
+# block. A round repairs on the extraction of the database before it, routes
+# what it changed, writes its database and extracts it. A net that a round
+# changes is timed on global-route estimates (OpenROAD's repair after
+# detailed routing), so the next round runs while the extraction of the last
+# one still finds a slew violation, up to ECO_ROUNDS.
+
+if {![info exists ::env(ECO_ROUND)]} {
+    set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+    set input 5_2_route
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ::env(ECO_ROUND)  $round
+        set ::env(ECO_INPUT)  $input
+        set ::env(ECO_OUTPUT) 5_3_eco_$round
+        puts "ECO round $round on $input"
+        exec openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] \
+            >@stdout 2>@stderr
+        set file [open $::env(RESULTS)/5_3_eco_$round.slew]
+        set violations [string trim [read $file]]
+        close $file
+        puts "ECO round $round: $violations slew violations in its extraction"
+        set input 5_3_eco_$round
+        if {$violations == 0} {
+            break
+        }
+    }
+    file copy -force $::env(RESULTS)/$input.odb  $::env(RESULTS)/5_3_eco.odb
+    file copy -force $::env(RESULTS)/$input.spef $::env(RESULTS)/5_3_eco.spef
+    puts "5_3_eco is $input"
+    exit 0
+}
+
 source flow/corners.tcl
 
+set round  $::env(ECO_ROUND)
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+
 set ::clock_tree_built 1
-read_stage 5_2_route.odb
+read_stage $input.odb
 
 set block   [ord::get_db_block]
 set reports $::env(RESULTS)/reports
@@ -16,11 +54,11 @@ set reports $::env(RESULTS)/reports
 
 # Extraction in this session would drop the router's patches, and the
 # router would then meet them again as violations all over the block. The
-# routed stage's own extraction is read instead.
-read_spef -corner ss $::env(RESULTS)/5_2_route.spef
-read_spef -corner ff $::env(RESULTS)/5_2_route.spef
+# extraction of the database before this round is read instead.
+read_spef -corner ss $::env(RESULTS)/$input.spef
+read_spef -corner ff $::env(RESULTS)/$input.spef
 
-report_stage 5_3_eco_before
+report_stage ${output}_before
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -33,9 +71,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# The margin covers the global routes' reading of slew, about 90 ps under
-# the extracted one on the scan enable nets of the clock gate copies (run r08)
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT)
+# The margin covers the global routes' reading of slew on the nets that this
+# round changes (settings_route.mk)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
 repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
     -hold_margin $::env(HOLD_MARGIN_PS)
@@ -96,7 +134,7 @@ proc route_eco {reports attempts} {
         utl::redirectStringBegin
         set failed [catch {
             detailed_route \
-                -output_drc $reports/5_3_eco_drc.rpt \
+                -output_drc $reports/${::output}_drc.rpt \
                 -droute_end_iter $::env(DRT_END_ITERATION) \
                 -verbose 1
         } result]
@@ -124,16 +162,20 @@ if {[dict size $touched]} {
 check_placement -verbose
 global_connect
 
-write_checkpoint 5_3_eco.odb
+write_checkpoint $output.odb
 
 # ------------------------------------------------------------------------------
-# Timing after the ECO
+# Timing after the round
 # ------------------------------------------------------------------------------
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS)/5_3_eco.spef
-read_spef -corner ss $::env(RESULTS)/5_3_eco.spef
-read_spef -corner ff $::env(RESULTS)/5_3_eco.spef
+write_spef $::env(RESULTS)/$output.spef
+read_spef -corner ss $::env(RESULTS)/$output.spef
+read_spef -corner ff $::env(RESULTS)/$output.spef
 
-report_stage 5_3_eco
+report_stage $output
+
+set file [open $::env(RESULTS)/$output.slew w]
+puts $file [sta::max_slew_violation_count]
+close $file

@@ -10,28 +10,51 @@ suppress_message STA 1111
 
 set closed    [expr {[info exists ::env(CLOSED)] ? $::env(CLOSED) : "build/lochsa_sus/6_final.odb"}]
 set recovered [expr {[info exists ::env(RECOVERED)] ? $::env(RECOVERED) : "build/lochsa_sus/7_recovered.odb"}]
+set spef      [expr {[info exists ::env(CLOSED_SPEF)] ? $::env(CLOSED_SPEF) : "[file rootname $closed].spef"}]
 set margin_ps [expr {[info exists ::env(RECOVER_MARGIN_PS)] ? $::env(RECOVER_MARGIN_PS) : 20.0}]
-set modes     {func shift}
+set modes     {func}
 set corners   {tt ss ff}
 
 # ------------------------------------------------------------------------------
-# Libraries, database and scenes
+# Libraries, database and corners
 # ------------------------------------------------------------------------------
 
+# The swap is judged in the func mode at each corner, in one session of
+# corners as the flow's stages time the block: the corner's Liberty, the
+# database, the routed extraction of the closed database and then the SDC.
+# Run r09 judged on placement estimates, which read the long nets faster
+# than extracted, and the recovered database lost 154 ps of setup at SS. A
+# session of six scenes over both modes was tried on the routed database
+# 5_2_route and read -52.4 ps of setup at SS and -149.2 ps of hold at FF
+# where the flow and one session for each mode and corner read -34.5 ps and
+# -9.3 ps: it left the reference pin's clock arrival out of the port budgets.
+# The shift mode is left to the slack comparison and sign-off: its setup has
+# more than 5 ns of slack, and a higher Vt on a data cell can only make a
+# hold path slower, as no clock cell is swapped.
 set libraries [dict create \
     tt [string map {_SS_ _TT_} $::env(SS_LIBS)] \
     ss $::env(SS_LIBS) \
     ff $::env(FF_LIBS)]
-dict for {corner files} $libraries {
-    foreach file $files {
-        read_liberty $file
+define_corners {*}$corners
+foreach corner $corners {
+    foreach file [dict get $libraries $corner] {
+        read_liberty -corner $corner $file
     }
+    read_liberty -corner $corner $::env(MACRO_LIB)
 }
-read_liberty $::env(MACRO_LIB)
 read_db $closed
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
+
+# A swap keeps footprint, pins and wires, so the same extraction holds for
+# the recovered database
+if {![file exists $spef]} {
+    error "no extraction of the closed database: $spef"
+}
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
 
 set ::clock_tree_built 0
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
@@ -39,37 +62,35 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
         set ::clock_tree_built 1
     }
 }
+read_sdc constraints/lochsa_sus_func.sdc
 
-foreach mode $modes {
-    read_sdc -mode $mode constraints/lochsa_sus_$mode.sdc
-}
-foreach corner $corners {
-    foreach mode $modes {
-        define_scene ${mode}_$corner -mode $mode \
-            -liberty [concat [dict get $libraries $corner] $::env(MACRO_LIB)]
+# Drivers without parasitics, from the annotation report of every scene
+proc unannotated {} {
+    utl::redirectStringBegin
+    report_parasitic_annotation
+    set text [utl::redirectStringEnd]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+        error "unread parasitic annotation report:\n$text"
     }
+    return $count
 }
-
-# A swap drops the estimated parasitics of the nets on the swapped cell, and
-# timing without them is optimistic. Parasitics are estimated again before
-# every measurement for that reason, and the closed database is measured the
-# same way even where it has SPEF.
-source $::env(RC_TCL)
 
 proc measure {} {
     set begin [clock milliseconds]
-    estimate_parasitics -placement
-    set estimated [clock milliseconds]
+    set missing [unannotated]
+    if {$missing != $::unannotated_closed} {
+        error "$missing drivers without parasitics, against $::unannotated_closed on the closed database"
+    }
     set result {}
     foreach mode $::modes {
         foreach corner $::corners {
-            set scene [sta::find_scene ${mode}_$corner]
+            set scene [sta::find_scene $corner]
             dict set result ${mode}_$corner [list \
                 [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
                 [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
         }
     }
-    puts "    estimate [expr {$estimated - $begin}] ms, timing [expr {[clock milliseconds] - $estimated}] ms"
+    puts "    timing [expr {[clock milliseconds] - $begin}] ms"
     return $result
 }
 
@@ -95,7 +116,7 @@ proc culprits {lost kept} {
     foreach scene $lost {
         lassign [dict get $::baseline $scene] setup_closed hold_closed
         foreach {delay limit} [list max $setup_closed min $hold_closed] {
-            set ends [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 200 \
+            set ends [find_timing_paths -scenes [regsub {^[a-z]+_} $scene {}] -path_delay $delay -group_path_count 200 \
                 -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$limit * 1e-12}]]]
             foreach end $ends {
                 foreach pin [[$end path] pins] {
@@ -124,6 +145,8 @@ proc culprits {lost kept} {
 }
 
 set start_time [clock seconds]
+set unannotated_closed [unannotated]
+puts "closed database: $unannotated_closed drivers without parasitics in $spef"
 set baseline [measure]
 puts "baseline measured in [expr {[clock seconds] - $start_time}] s"
 

@@ -45,6 +45,14 @@ export ECO_SETUP_MARGIN_PS = 5
 # faster there than extracted, and 95 pins broke the 320 ps limit in run r08
 export ROUTE_SLEW_MARGIN_PCT = 25
 
+# Slew margin of the ECO's repair. The ECO times an unchanged net on its
+# routed extraction, but a net that it buffers or resizes on global-route
+# estimates, which read the scan enable nets about 90 ps (28% of 320 ps)
+# faster than extracted; 14 such pins stayed over the limit after the ECO at
+# 25% (run r09). The ECO also repairs again on its own extraction while
+# any slew violation is left (eco.tcl).
+export ECO_SLEW_MARGIN_PCT = 40
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
