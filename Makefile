@@ -4,6 +4,7 @@
 
 include flow/settings.mk
 include flow/settings_route.mk
+include flow/settings_eco.mk
 
 THREADS   ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -14,7 +15,7 @@ LOGS     = $(RESULTS)/logs
 REPORTS  = $(RESULTS)/reports
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts global-route route final eco early floorplan-check \
+.PHONY: all synth floorplan place cts global-route route final eco eco-vt early floorplan-check \
         insertion-delay congestion-map utilization image ci clean FORCE \
         model-test xreset function-signoff
 .DELETE_ON_ERROR:
@@ -34,6 +35,7 @@ cts:          $(RESULTS)/4_2_cts_repair.odb
 global-route: $(RESULTS)/5_1_grt.odb
 route:        $(RESULTS)/5_2_route.odb
 eco:          $(RESULTS)/5_3_eco.odb
+eco-vt:       $(RESULTS)/5_4_eco_vt.odb
 final:        $(RESULTS)/6_final.gds
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a
@@ -106,7 +108,11 @@ $(STAMPS)/eco.sum: $(RESULTS)/5_2_route.odb flow/eco.tcl $(ROUTE_INPUTS)
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.sum
 	$(call openroad_stage,eco)
 
-$(STAMPS)/final.sum: $(RESULTS)/5_3_eco.odb flow/final.tcl flow/load.tcl flow/settings_route.mk
+$(STAMPS)/eco_vt.sum: $(RESULTS)/5_3_eco.odb flow/eco_vt.tcl flow/settings_eco.mk $(ROUTE_INPUTS)
+$(RESULTS)/5_4_eco_vt.odb: $(STAMPS)/eco_vt.sum
+	$(call openroad_stage,eco_vt)
+
+$(STAMPS)/final.sum: $(RESULTS)/5_4_eco_vt.odb flow/final.tcl flow/load.tcl flow/settings_route.mk
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
 	$(call openroad_stage,final)
 

@@ -126,8 +126,10 @@ puts "ECO nets rerouted: [dict size $touched]"
 # ------------------------------------------------------------------------------
 
 # The router can stop on a pin that lost its access point beside a new cell
-# (DRT-1231), on a net that was not touched. That net loses its wires too and
-# the router runs again.
+# (DRT-1231), on a net that was not touched. Every net so named in the
+# attempt's log loses its wires too and the router runs again. Run r10's
+# first ECO took one such net an attempt and stopped after three, with a
+# second pin named in the second attempt's log.
 proc route_eco {reports attempts} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
@@ -143,12 +145,30 @@ proc route_eco {reports attempts} {
         if {!$failed} {
             return
         }
-        if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} {
+        set nets {}
+        foreach {-> name pin} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ ""} $name]]
+            }
+            if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+                puts "no instance pin $name/$pin in the router's log line"
+                continue
+            }
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                dict set nets [$net getName] $net
+                puts "rerouting [$net getName] for $name/$pin"
+            }
+        }
+        if {![dict size $nets]} {
             error $result
         }
-        set net [[[$block findInst $name] findITerm $pin] getNet]
-        puts "rerouting [$net getName] for $name/$pin"
-        odb::dbWire_destroy [$net getWire]
+        foreach net [dict values $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
     }
     error "detailed route stopped $attempts times"
 }
@@ -156,7 +176,7 @@ proc route_eco {reports attempts} {
 # A round with nothing to rebuild skips the router, which takes as long as a
 # full route on a block of this size
 if {[dict size $touched]} {
-    route_eco $reports 3
+    route_eco $reports 6
 }
 
 check_placement -verbose

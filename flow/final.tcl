@@ -4,7 +4,7 @@
 
 source flow/load.tcl
 
-read_db $::env(RESULTS)/5_3_eco.odb
+read_db $::env(RESULTS)/5_4_eco_vt.odb
 
 set reports $::env(RESULTS)/reports
 

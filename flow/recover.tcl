@@ -28,9 +28,8 @@ set corners   {tt ss ff}
 # 5_2_route and read -52.4 ps of setup at SS and -149.2 ps of hold at FF
 # where the flow and one session for each mode and corner read -34.5 ps and
 # -9.3 ps: it left the reference pin's clock arrival out of the port budgets.
-# The shift mode is left to the slack comparison and sign-off: its setup has
-# more than 5 ns of slack, and a higher Vt on a data cell can only make a
-# hold path slower, as no clock cell is swapped.
+# The shift mode is not judged here (its setup has more than 5 ns of slack);
+# the slack comparison and sign-off judge it on the recovered database.
 set libraries [dict create \
     tt [string map {_SS_ _TT_} $::env(SS_LIBS)] \
     ss $::env(SS_LIBS) \
