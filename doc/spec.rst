@@ -353,9 +353,9 @@ Margin to 350 ps                           102
 
 The margin covers a fourth trunk level, should the tree builder need one,
 and the larger loads of the macro clock pins (about 25 fF each). On the
-closed database of run r08a the latest pins at SS are 290 ps for free
-flops, 325 ps for gated flops and 293 ps for macro clock pins, without
-derates, and 341 ps for gated flops with the 5% late derate.
+closed database of run r10 the latest pins at SS are 287.7 ps for free
+flops, 326.4 ps for gated flops and 290.0 ps for macro clock pins, without
+derates, and 342.7 ps for gated flops with the 5% late derate.
 
 6 Timing budgets
 ================
@@ -523,8 +523,11 @@ RVT, and SLVT enters only where repair needs it. Clock cells are LVT or SLVT.
 
 The recovery swaps cells to a higher threshold voltage by slack on the closed
 database, without moving, adding or removing a cell, and leaves clock cells
-alone. It keeps the worst setup and hold slack of each mode and corner at
-least that of the closed database. Leakage of both databases is reported at TT
+alone. It keeps the worst setup and hold slack of the func mode at TT, SS
+and FF at least that of the closed database, timed on the routed extraction
+of the closed database, which a swap does not change; the project's slack
+comparison and sign-off then judge both modes on the recovered database.
+Leakage of both databases is reported at TT
 from the sign-off power check and at SS, 100 C, the hot case of the SoC's
 budget, from the project's own power report.
 

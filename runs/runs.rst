@@ -32,6 +32,10 @@ r08a    c942dda  sign-off    +9.2       0            +9.8  0         0    30,231
 r08b    none     ECO         --         --           --    0         213  --           r08_second_pass
 r09a    4c9d89d  sign-off    +8.9       0            +9.3  0         0    30,266       r09_make_signoff
 r09b    4c9d89d  recovered   -154.2     -36,670      --    0         0    30,266       r09_make_signoff
+r10a    433aa48  ECO         -3.3       -4.0         -6.1  0         M    30,396       r10_signed_off
+r10b    433aa48  Vt ECO      +16.2      0            +1.7  0         --   30,396       r10_signed_off
+r10c    433aa48  sign-off    +16.2      0            +1.7  0         0    30,396       r10_signed_off
+r10d    433aa48  recovered   +16.3      0            +1.7  0         0    30,396       r10_signed_off
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
 
 The floorplan area is after scan replacement and taps. Runs r02a and r02b were made
@@ -51,4 +55,8 @@ violations. Runs r09a and r09b are sign-off's reading of the closed and the
 recovered database of ``make signoff`` from an empty build; r09b's hold
 column is left out because the run's summary names only its setup miss.
 Run r08b is an ECO trial whose legalization failed, so it made no
-database, and its DRC column counts the router's own markers.
+database, and its DRC column counts the router's own markers. Run r10a is the ECO's first round, whose DRC
+column reads M because the router's own report kept 3,373 markers, more than
+the column holds, which sign-off's routing check did not find; r10b the Vt ECO on it, and r10c and
+r10d sign-off's reading of the closed and the recovered database of ``make
+signoff``, both SIGNOFF PASS.

@@ -8,14 +8,13 @@ block with ten 256x128 SRAMs, for 800 MHz at the slow corner.
 
 ![Placed block, run r02c](runs/place.png)
 
-The design is not signed off. `make signoff` ran from an empty build to the
-end (run r09) and exits 1: closed level SIGNOFF OPEN, recovered level
-SIGNOFF FAIL, every own check passing except the slack comparison. The closed database passes sign-off's timing, clock, routing,
-DRC, LVS, netlist and gate-level checks; 14 scan enable pins of clock gate
-copies break the slew limit by up to 21 ps. The recovered database misses
-setup by 154 ps at SS, because the recovery judges slack on placement
-estimates. Both misses stand in signoff/pending. The RTL is frozen (section
-"RTL freeze" below).
+Both levels are signed off: `make signoff` (run r10, commit 433aa48) gave
+SIGNOFF PASS on the closed database (`lochsa_sus`) and on the recovered
+database that is handed over (`lochsa_sus_recovered`). Of the project's own
+checks, all pass but the slack comparison: the recovered database loses
+0.6 ps of func setup at TT and 0.35 ps of shift hold at FF against the closed
+one, so `make signoff` exits 1 (section "Open items" below). signoff/pending
+holds that row alone. The RTL is frozen (section "RTL freeze" below).
 
 ## Targets and results
 
@@ -26,20 +25,20 @@ commit.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Selection time, worst-case group | at most 19,500 cycles | 17,821 cycles | bench workload, r03, bbb0855 |
-| Setup at SS, 800 MHz, with OCV | slack at least 0 | +8.9 ps closed, -154.2 ps recovered (pending), sign-off | r09, 4c9d89d |
-| Hold at SS, TT and FF | slack at least 0 | +9.3 ps at FF, sign-off, closed database | r09, 4c9d89d |
-| Clock insertion delay at SS | at most 350 ps | 326.2 ps worst gated flop, routed (342.5 ps with derates) | r09, 4c9d89d |
-| Clock slew at TT | at most 60 ps | 31.5 ps, sign-off | r09, 4c9d89d |
-| Signal slew | Liberty's 320 ps | 332.1 ps at SS on 14 scan enable pins of clock gate copies (340.9 ps at FF), sign-off (pending) | r09, 4c9d89d |
+| Setup at SS, 800 MHz, with OCV | slack at least 0 | +16.2 ps closed, +16.3 ps recovered, sign-off | r10, 433aa48 |
+| Hold at SS, TT and FF | slack at least 0 | +1.7 ps at FF closed and recovered, sign-off | r10, 433aa48 |
+| Clock insertion delay at SS | at most 350 ps | 326.4 ps worst gated flop, routed (342.7 ps with derates) | r10, 433aa48 |
+| Clock slew at TT | at most 60 ps | 31.8 ps closed, 31.5 ps recovered, sign-off | r10, 433aa48 |
+| Signal slew | Liberty's 320 ps | 253.8 ps worst at SS, sign-off, closed database | r10, 433aa48 |
 | Starting utilization | 53% | 53.02% | r01, bbb0855 |
 | Outline | 3:2, long edges north and south | 288.036 x 191.970 um die, frozen | r01, 06fd09f |
 | Scan chains | at most 500 flops | 32 chains of 395 to 396 | r02c, bbb0855 |
-| SLVT share, recovered database | at most 32% | 0.48% of 118,601 cells | r09, 4c9d89d |
-| RVT share, recovered database | at least 35% | 93.98% | r09, 4c9d89d |
-| Static IR drop per rail | at most 3% | 1.54% VDD, 1.39% VSS, sign-off, fed at the bump checkerboard | r09, 4c9d89d |
-| Power on the workload at TT | reported | 58.79 mW, of which 30.06 mW in the macros | r09, 4c9d89d |
-| Leakage of both databases | reported at TT and SS | closed 1.380 mW at TT, 2.097 mW at SS 100 C; recovered 1.322 and 1.641 mW; macros 1.289 mW of each (typical view) | r09, 4c9d89d |
-| Placed cells | about 50,000 (estimate) | 101,820 at synthesis, 118,601 routed without taps and fill, corrected | r01, r09 |
+| SLVT share, recovered database | at most 32% | 1.91% of 119,278 cells | r10, 433aa48 |
+| RVT share, recovered database | at least 35% | 87.22% | r10, 433aa48 |
+| Static IR drop per rail | at most 3% | 1.54% VDD, 1.40% VSS, sign-off, fed at the bump checkerboard | r10, 433aa48 |
+| Power on the workload at TT | reported | 58.81 mW closed, 58.59 mW recovered, of which 30.06 mW in the macros, sign-off | r10, 433aa48 |
+| Leakage of both databases | reported at TT and SS | closed 1.382 mW at TT, 2.110 mW at SS 100 C; recovered 1.356 and 1.894 mW; macros 1.289 mW of each (typical view) | r10, 433aa48 |
+| Placed cells | about 50,000 (estimate) | 101,810 at synthesis, 119,278 routed without taps and fill, corrected | r01, r10 |
 | Mutants caught, all and control | 85% and 70% | 93.3% and 95% | sign-off mutants, ee10fb8 |
 | Coverage, lines and branches | 90% each | 98.8% and 96.3% | r03, 2f47669 |
 
@@ -69,7 +68,7 @@ database. It takes about 18 minutes on 8 threads. Other targets:
 |---|---|
 | `make sim` | every testbench run in Verilator, with the throughput figure |
 | `make synth`, `floorplan`, `place` | the flow to that stage, in build/lochsa_sus |
-| `make cts`, `global-route`, `route`, `eco`, `final` | clock tree, routing, the ECO round on the routed database, fill and GDS of the closed database |
+| `make cts`, `global-route`, `route`, `eco`, `eco-vt`, `final` | clock tree, routing, the ECO rounds on the routed database, the Vt ECO, fill and GDS of the closed database |
 | `make recover` | the Vt recovery swap on the closed database, with its GDS |
 | `make signoff` | both databases to GDS, `signoff run` on both levels and every own check, with a summary in build/signoff/summary.txt (several hours from an empty build) |
 | `make insertion-delay`, `scan-shift`, `vt-mix`, `leakage`, `slack-compare` | the project's own checks on a database |
@@ -108,19 +107,29 @@ report, a review or a failing test. Coverage is part of CI from here on.
 
 ## Open items and known weaknesses
 
-The misses that sign-off has shown stand in signoff/pending with their
-figures. Beyond those:
+Sign-off showed no miss on either level in run r10. signoff/pending holds
+the project's own slack comparison miss, with its figures. Beyond that:
 
-* The recovery judges slack on placement estimates and leaves the recovered
-  database 154.2 ps short of setup at SS on 643 endpoints (run r09). It has
-  to read the routed extraction (``6_final.spef``) before it swaps. The slack
-  comparison fails with it.
-* 14 scan enable pins of clock gate copies break the slew limit by up to
-  21 ps at SS (run r09), after a 25% slew margin in repair on global routes
-  and in the ECO took them from 95 pins at up to 387.6 ps (run r08).
-* After the ECO the router's own report keeps markers (742 in run r09) that
-  sign-off's routing check and the DRC deck do not find. They were not
+* The slack comparison fails on run r10: the recovered database loses
+  0.57 ps of func setup at TT (329.2 to 328.6 ps) and, in the shift mode,
+  5 to 9 ps of setup slack above 5.5 ns and 0.35 ps of hold at FF (5.56 to
+  5.21 ps). The recovery judges only the func mode, in one session of three
+  corners whose TT reading differs from one session per corner by about
+  0.5 ps. It has to judge both modes as the comparison does. Sign-off's
+  slack passes on both databases.
+* The slack comparison's shift-mode figures differ from sign-off's (hold at
+  FF 5.6 ps against sign-off's 1.7 ps, equal there to func); not traced.
+* After the ECO the router's own report keeps markers (3,373 in run r10)
+  that sign-off's routing check and the DRC deck do not find. They were not
   traced one by one, and the deck runs on 116 of 580 windows.
+* Hold at FF closes by 1.7 ps (run r10), under the Vt ECO's own 5 ps aim:
+  the Vt ECO found no further swap on that path.
+* The recovery judges the func mode only, at TT, SS and FF; the shift mode
+  is judged by the slack comparison and by sign-off on the recovered
+  database.
+* The ECO's router stops on scan pins that lose their access point beside
+  a new cell (DRT-1231); the ECO frees those nets and routes again, four
+  attempts in run r10, each about 17 minutes.
 * The IR drop assumes supply bumps of 16 um in a checkerboard, 24 um apart
   along rows 48 um apart (signoff/lochsa_sus.toml). Chip integration must
   give at least that density over the block.
@@ -138,5 +147,3 @@ figures. Beyond those:
   161 cycles reaches it. A change of the pipeline latency by more than about
   six cycles needs a new sweep range (tb/README.rst, section 5).
 * The cell count is about twice the requirements' estimate (run r01).
-* The recovery measures slack on estimated parasitics; the slack comparison
-  reads the extracted SPEF of both databases.
