@@ -186,7 +186,12 @@ ci:
 
 runs/place.png: $(RESULTS)/3_3_place.odb
 	$(MAKE) image
-	convert $(RESULTS)/reports/3_place.png -resize 720x -colors 64 $@
+	convert $(RESULTS)/reports/3_3_place.png -resize 720x -colors 64 $@
+
+# The routed and filled closed database
+runs/final.png: $(RESULTS)/6_final.gds
+	$(MAKE) image IMAGE_STAGE=6_final
+	convert $(RESULTS)/reports/6_final.png -resize 720x -colors 64 $@
 
 clean:
 	rm -rf $(RESULTS)

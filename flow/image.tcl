@@ -1,8 +1,10 @@
 # ==============================================================================
-# image.tcl                         Picture of the placed block
+# image.tcl                         Picture of a stage's block
 # ==============================================================================
 
-read_db $::env(RESULTS)/3_3_place.odb
+# IMAGE_STAGE names the checkpoint: the placed block unless set
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_3_place"}]
+read_db $::env(RESULTS)/$stage.odb
 
 # Supply straps hide the cells, so only the rails are drawn
 gui::set_display_controls "Nets/Power" visible false
@@ -16,4 +18,4 @@ set die   [$block getDieArea]
 set dbu   [expr {double([$block getDefUnits])}]
 save_image -resolution 0.25 \
     -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] \
-    $::env(RESULTS)/reports/3_place.png
+    $::env(RESULTS)/reports/$stage.png

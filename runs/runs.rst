@@ -44,7 +44,8 @@ commit. Run r02a is the first placement, whose worst path ran from
 ``scan_enable`` through chained buffers, and run r02b the placement before
 setup repair was added. The
 picture ``place.png`` is the placed block of run r02c, made by
-``make runs/place.png``, and ``congestion.png`` and ``channel.png`` are the
+``make runs/place.png``, ``final.png`` the routed and filled closed block of
+run r10, made by ``make runs/final.png``, and ``congestion.png`` and ``channel.png`` are the
 global route of run r07b from ``make congestion-map``. Run r07c is
 sign-off's timing and layout checks on the routed database before the ECO,
 whose DRC column counts router violations. Runs r06 to r08 were made on

@@ -6,7 +6,7 @@ candidate users of a 64-antenna array, on four projection lanes, and returns
 the selected users and their norms on a 64-bit AXI4-Stream. It is a flat ASAP7
 block with ten 256x128 SRAMs, for 800 MHz at the slow corner.
 
-![Placed block, run r02c](runs/place.png)
+![Routed and filled closed block, run r10 (make runs/final.png)](runs/final.png)
 
 Both levels are signed off: `make signoff` (run r10, commit 433aa48) gave
 SIGNOFF PASS on the closed database (`lochsa_sus`) and on the recovered
