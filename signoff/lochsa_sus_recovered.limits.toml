@@ -75,3 +75,21 @@ load_ff   = 10
 [[goal]]
 figure = "bench_selection_cycles"
 max    = 19500
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 53% starting utilization over 13,970.5 um2 of cells after scan replacement,
+# 211.8 um2 of taps and 14,044.8 um2 of macros: core 283.716 x 187.650 um,
+# die 288.036 x 191.970 um, long edges north and south
+[[goal]]
+figure = "die_area_um2"
+min    = 55290
+max    = 55300
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.499
+max    = 1.501
