@@ -130,8 +130,11 @@ floorplan-check: $(FLOORPLAN_DB) $(PLACED_DB)
 utilization: $(FLOORPLAN_DB)
 	$(OPENROAD) checks/utilization.tcl
 
+# The recovered level swaps Vt on the closed database and keeps its
+# placement, constraints and taps, so the placed database stands for both
 early: $(RESULTS)/3_3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(RESULTS)/early -j $(THREADS)
+	signoff run signoff/$(DESIGN)_recovered.toml --early $< --out $(RESULTS)/early_recovered -j $(THREADS)
 
 CLOCK_DB ?= $(RESULTS)/4_2_cts_repair.odb
 export CLOCK_DB
@@ -209,7 +212,7 @@ SCAN_DIR      = build/scan_shift
 CELL_MODELS   = $(PLATFORM_DIR)/verilog/stdcell
 export DB CLOSED RECOVERED SLVT_MAX_PCT RVT_MIN_PCT SCAN_DIR
 
-.PHONY: scan-shift vt-mix leakage slack-compare recover
+.PHONY: scan-shift vt-mix leakage slack-compare recover timing-libs
 
 # The kit models RVT cells only, and the LVT and SLVT cells of the same name
 # have the same function, so the netlist copy names every cell RVT. Flops get
@@ -236,12 +239,34 @@ vt-mix: $(DB)
 leakage: $(DB)
 	$(OPENROAD) checks/leakage.tcl
 
+# Sign-off's worst slack of both levels, from the reports of the databases
+# in the build
 slack-compare: $(CLOSED) $(RECOVERED)
-	$(OPENROAD) checks/slack_compare.tcl
+	SIGNOFF_OUT=$(SIGNOFF_OUT) python3 checks/slack_compare.py
+
+# Run-time copies of the sequential libraries whose clock gates pass the
+# clock whatever their enables hold. OpenSTA passes no clock edge through an
+# ICG whose ENA or SE is held at 1 under that arc's when condition, which
+# leaves every gated register untimed in the shift mode. Each ICG cell loses
+# exactly one line, and the copy is refused otherwise.
+TIMING_LIB_DIR = build/liberty
+TIMING_LIBS    = $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,\
+                     $(TIMING_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+export TIMING_LIB_DIR
+
+$(TIMING_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	awk '/^ *pin *\(/ { pin = $$0 } /^ *(timing|internal_power) *\(/ { group = $$1 } \
+	     /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";/ && pin ~ /pin \(GCLK\)/ && group ~ /^timing/ { next } \
+	     { print }' $< > $@.new
+	test $$(grep -c '^ *cell *(ICG' $<) -eq $$(( $$(wc -l < $<) - $$(wc -l < $@.new) ))
+	mv $@.new $@
+
+timing-libs: $(TIMING_LIBS)
 
 recover: $(RESULTS)/7_recovered.gds
 
-$(STAMPS)/recover.sum: $(RESULTS)/6_final.gds flow/recover.tcl $(ROUTE_INPUTS)
+$(STAMPS)/recover.sum: $(RESULTS)/6_final.gds flow/recover.tcl flow/scene_timing.tcl $(TIMING_LIBS) $(ROUTE_INPUTS)
 $(RESULTS)/7_recovered.gds: $(STAMPS)/recover.sum
 	$(call openroad_stage,recover)
 
@@ -249,8 +274,8 @@ $(RESULTS)/7_recovered.gds: $(STAMPS)/recover.sum
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Sign-off judges the closed level while the recovery runs, since the swap
-# takes about 40 minutes, and the recovered level after it. The own checks
+# Sign-off judges the closed level while the recovery runs, and the
+# recovered level after it. The own checks
 # then run on the database each one is about. Every step runs even after a
 # failure, and the summary gives each verdict.
 SIGNOFF_OUT     = build/signoff

@@ -1,13 +1,28 @@
 # ==============================================================================
-# insertion_delay.tcl               Clock insertion delay at SS
+# insertion_delay.tcl               Clock insertion delay by corner
 # ==============================================================================
 
 source flow/load.tcl
 
 set database $::env(CLOCK_DB)
 set limit    $::env(INSERTION_LIMIT_PS)
+set corner   [expr {[info exists ::env(INSERTION_CORNER)] ? $::env(INSERTION_CORNER) : "ss"}]
 
-read_libraries
+# The limit holds at SS. TT and FF are reported for the top's balancing,
+# without a limit.
+switch $corner {
+    ss      { set libraries $::env(SS_LIBS) }
+    tt      { set libraries [string map {_SS_ _TT_} $::env(SS_LIBS)] }
+    ff      { set libraries $::env(FF_LIBS) }
+    default { error "unknown corner $corner" }
+}
+foreach lib $libraries {
+    read_liberty $lib
+}
+read_liberty $::env(MACRO_LIB)
+if {$corner ne "ss"} {
+    set limit 1e9
+}
 read_db $database
 set ::clock_tree_built 1
 read_constraints
@@ -151,11 +166,11 @@ set nominal [arrivals $sinks]
 # ------------------------------------------------------------------------------
 
 set report [file join $::env(RESULTS) reports \
-    "insertion_delay_[file rootname [file tail $database]].txt"]
+    "insertion_delay_[file rootname [file tail $database]]_$corner.txt"]
 set lines {}
 lappend lines "Database    $database"
 lappend lines "Parasitics  $parasitics"
-lappend lines "Corner      SS, nominal arrival, limit $limit ps"
+lappend lines "Corner      [string toupper $corner], nominal arrival[expr {$corner eq "ss" ? ", limit $limit ps" : ""}]"
 lappend lines ""
 lappend lines [format "%-12s %7s %9s %9s %9s %9s  %s" \
     Kind Pins "Min ps" "Mean ps" "Max ps" "OCV ps" "Latest pin"]
@@ -195,4 +210,4 @@ puts [join $lines "\n"]
 if {[llength $failures]} {
     error "[llength $failures] clock pins exceed $limit ps of insertion delay"
 }
-puts "insertion delay within $limit ps"
+puts [expr {$corner eq "ss" ? "insertion delay within $limit ps" : "insertion delay at [string toupper $corner] reported"}]

@@ -522,11 +522,17 @@ recovered database, which is the one handed over. Synthesis maps to LVT and
 RVT, and SLVT enters only where repair needs it. Clock cells are LVT or SLVT.
 
 The recovery swaps cells to a higher threshold voltage by slack on the closed
-database, without moving, adding or removing a cell, and leaves clock cells
-alone. It keeps the worst setup and hold slack of the func mode at TT, SS
-and FF at least that of the closed database, timed on the routed extraction
-of the closed database, which a swap does not change; the project's slack
-comparison and sign-off then judge both modes on the recovered database.
+database, without moving, adding or removing a cell. Clock cells keep their
+Vt: clock gates, clock buffers and every clock sink, because a sink's input
+capacitance sets the arrivals on its leaf net, the mean clock arrival and
+with it the reference pin of the port budgets. A swap is kept only if no
+mode and corner loses worst setup or hold slack against the closed
+database. The search times the func mode at TT, SS and FF in one session,
+and the result is then timed as sign-off times it, in one session per mode
+and corner on the routed extraction, which a swap does not change. A scene
+that loses slack sends back the swapped cells on its paths, and every scene
+is timed again. Sign-off's figures of both levels are then compared by the
+project's slack comparison.
 Leakage of both databases is reported at TT
 from the sign-off power check and at SS, 100 C, the hot case of the SoC's
 budget, from the project's own power report.
