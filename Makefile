@@ -266,6 +266,8 @@ timing-libs: $(TIMING_LIBS)
 
 recover: $(RESULTS)/7_recovered.gds
 
+$(RESULTS)/7_recovered.odb $(RESULTS)/7_recovered.spef: $(RESULTS)/7_recovered.gds ;
+
 $(STAMPS)/recover.sum: $(RESULTS)/6_final.gds flow/recover.tcl flow/scene_timing.tcl $(TIMING_LIBS) $(ROUTE_INPUTS)
 $(RESULTS)/7_recovered.gds: $(STAMPS)/recover.sum
 	$(call openroad_stage,recover)
@@ -284,7 +286,8 @@ RECOVER_THREADS = 8
 SIGNOFF_FLAGS  ?=
 SIGNOFF_LEVELS = $(DESIGN) $(DESIGN)_recovered
 SIGNOFF_CHECKS = utilization floorplan-check xreset insertion-delay scan-shift \
-                 vt-mix-closed vt-mix-recovered leakage-closed leakage-recovered slack-compare
+                 vt-mix-closed vt-mix-recovered leakage-closed leakage-recovered slack-compare \
+                 views
 
 .PHONY: signoff $(addprefix signoff-own-,$(SIGNOFF_CHECKS))
 
@@ -298,6 +301,7 @@ signoff-own-vt-mix-recovered: ; $(MAKE) --no-print-directory vt-mix DB=$(RECOVER
 signoff-own-leakage-closed:   ; $(MAKE) --no-print-directory leakage DB=$(CLOSED)
 signoff-own-leakage-recovered:; $(MAKE) --no-print-directory leakage DB=$(RECOVERED)
 signoff-own-slack-compare:    ; $(MAKE) --no-print-directory slack-compare
+signoff-own-views:            ; $(MAKE) --no-print-directory -j3 views && $(MAKE) --no-print-directory views-check
 
 signoff:
 	$(MAKE) --no-print-directory final
@@ -322,3 +326,6 @@ signoff:
 	done
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@! grep -q -v -E ': (PASS|SIGNOFF PASS|SIGNOFF OPEN)$$' $(SIGNOFF_OUT)/summary.txt
+
+# Hand-off views of the recovered database
+include flow/views.mk

@@ -1,0 +1,72 @@
+# ==============================================================================
+# views.mk                          Hand-off views of the recovered block
+# ==============================================================================
+
+VIEWS          ?= build/views
+VIEWS_DB       ?= $(RESULTS)/7_recovered.odb
+VIEWS_SPEF     ?= $(basename $(VIEWS_DB)).spef
+VIEWS_CORNERS   = ss tt ff
+VIEWS_MODES     = func shift
+VIEWS_THREADS  ?= 1
+VIEWS_OPENROAD  = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+export VIEWS VIEWS_DB VIEWS_SPEF
+
+VIEWS_LAYOUT  = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _physical.v)
+VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEWS_SPEFS   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEWS_SDCS    = $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+
+.PHONY: views views-check
+
+views: $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_SPEFS) $(VIEWS_SDCS)
+
+# One OpenROAD session with its log and run time
+define views_session
+	@mkdir -p $(VIEWS)/logs
+	@echo "views $(1)"
+	@start=$$(date +%s); \
+	$(2) $(VIEWS_OPENROAD) $(3) > $(VIEWS)/logs/$(1).log 2>&1 || { tail -n 30 $(VIEWS)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(VIEWS)/logs/times.txt
+endef
+
+# ------------------------------------------------------------------------------
+# Layout, abstract and netlists
+# ------------------------------------------------------------------------------
+
+$(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/views.tcl flow/settings.mk flow/settings_route.mk
+	$(call views_session,layout,,flow/views.tcl)
+
+# ------------------------------------------------------------------------------
+# Timing models, one session a corner
+# ------------------------------------------------------------------------------
+
+$(VIEWS_LIBERTY): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_model.tcl \
+                                            constraints/$(DESIGN)_func.sdc
+	$(call views_session,model_$*,VIEW_CORNER=$*,flow/views_model.tcl)
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The kit's extraction rules hold one process corner, so the recovery's single
+# extraction is handed over under the name of every corner
+$(VIEWS_SPEFS): $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+$(VIEWS_SDCS): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_sdc.tcl \
+                                         constraints/$(DESIGN)_%.sdc
+	$(call views_session,sdc_$*,VIEW_MODE=$*,flow/views_sdc.tcl)
+
+# ------------------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------------------
+
+# Runs on the views as they stand, so that a missing file fails instead of
+# being built
+views-check:
+	$(VIEWS_OPENROAD) checks/views.tcl
