@@ -16,7 +16,7 @@ REPORTS  = $(RESULTS)/reports
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all synth floorplan place cts global-route route final eco eco-vt early floorplan-check \
-        insertion-delay congestion-map utilization image ci clean FORCE \
+        insertion-delay congestion-map utilization image ci clean FORCE rc-correlation \
         model-test xreset function-signoff
 .DELETE_ON_ERROR:
 
@@ -77,19 +77,19 @@ $(STAMPS)/pdn.sum: $(RESULTS)/2_2_pins.odb flow/pdn.tcl flow/load.tcl $(FLOW_SDC
 $(RESULTS)/2_3_pdn.odb: $(STAMPS)/pdn.sum
 	$(call openroad_stage,pdn)
 
-$(STAMPS)/global_place.sum: $(RESULTS)/2_3_pdn.odb flow/global_place.tcl flow/load.tcl $(FLOW_SDC) flow/settings.mk
+$(STAMPS)/global_place.sum: $(RESULTS)/2_3_pdn.odb flow/global_place.tcl flow/load.tcl $(FLOW_SDC) flow/settings.mk $(RC_TCL)
 $(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.sum
 	$(call openroad_stage,global_place)
 
-$(STAMPS)/scan.sum: $(RESULTS)/3_1_global_place.odb flow/scan.tcl flow/load.tcl $(FLOW_SDC) flow/settings.mk
+$(STAMPS)/scan.sum: $(RESULTS)/3_1_global_place.odb flow/scan.tcl flow/load.tcl $(FLOW_SDC) flow/settings.mk $(RC_TCL)
 $(RESULTS)/3_2_scan.odb: $(STAMPS)/scan.sum
 	$(call openroad_stage,scan)
 
-$(STAMPS)/place.sum: $(RESULTS)/3_2_scan.odb flow/place.tcl flow/load.tcl $(FLOW_SDC) flow/settings.mk
+$(STAMPS)/place.sum: $(RESULTS)/3_2_scan.odb flow/place.tcl flow/load.tcl $(FLOW_SDC) flow/settings.mk $(RC_TCL)
 $(RESULTS)/3_3_place.odb: $(STAMPS)/place.sum
 	$(call openroad_stage,place)
 
-ROUTE_INPUTS = flow/corners.tcl flow/load.tcl $(FLOW_SDC) flow/settings_route.mk
+ROUTE_INPUTS = flow/corners.tcl flow/load.tcl $(FLOW_SDC) flow/settings_route.mk $(RC_TCL)
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_3_place.odb flow/cts.tcl $(ROUTE_INPUTS)
 $(RESULTS)/4_2_cts_repair.odb: $(STAMPS)/cts.sum
@@ -104,7 +104,7 @@ $(STAMPS)/detail_route.sum: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(ROUTE
 $(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.sum
 	$(call openroad_stage,detail_route)
 
-$(STAMPS)/eco.sum: $(RESULTS)/5_2_route.odb flow/eco.tcl $(ROUTE_INPUTS)
+$(STAMPS)/eco.sum: $(RESULTS)/5_2_route.odb flow/eco.tcl flow/route_check.tcl $(ROUTE_INPUTS)
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.sum
 	$(call openroad_stage,eco)
 
@@ -144,6 +144,11 @@ insertion-delay: $(CLOCK_DB)
 
 congestion-map: $(RESULTS)/5_1_grt.odb
 	$(OPENROAD) -gui flow/congestion_map.tcl > $(LOGS)/congestion_map.log 2>&1
+
+# Global-route estimates with RC_TCL against the routed extraction, on the
+# database as it stands, so that a changed input rebuilds nothing
+rc-correlation:
+	RC_DB=$(RESULTS)/5_2_route.odb $(OPENROAD) checks/rc_correlation.tcl
 
 image: $(RESULTS)/3_3_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/image.tcl
@@ -277,7 +282,8 @@ $(RESULTS)/7_recovered.gds: $(STAMPS)/recover.sum
 # ------------------------------------------------------------------------------
 
 # Sign-off judges the closed level while the recovery runs, and the
-# recovered level after it. The own checks
+# recovered level after it. The recovery then times three scenes at a time,
+# about 2.3 GB each, beside the closed level's sign-off. The own checks
 # then run on the database each one is about. Every step runs even after a
 # failure, and the summary gives each verdict.
 SIGNOFF_OUT     = build/signoff
@@ -309,7 +315,7 @@ signoff:
 	@rm -f $(SIGNOFF_OUT)/summary.txt
 	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & \
-	$(MAKE) --no-print-directory recover THREADS=$(RECOVER_THREADS) && \
+	$(MAKE) --no-print-directory recover THREADS=$(RECOVER_THREADS) RECOVER_SESSIONS=3 && \
 	    signoff run signoff/$(DESIGN)_recovered.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_OUT)/$(DESIGN)_recovered.log 2>&1; \
 	wait

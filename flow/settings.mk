@@ -26,7 +26,8 @@ export CELL_LEFS  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 export MACRO_LEF  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export MACRO_LIB  = $(LIB_DIR)/fakeram_256x128.lib
 export SS_LIBS    = $(call ss_libs,LVT RVT SLVT)
-export RC_TCL     = $(PLATFORM_DIR)/setRC.tcl
+# Wire parasitics fitted to the routed extraction (checks/rc_correlation.tcl)
+export RC_TCL     = flow/rc.tcl
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ------------------------------------------------------------------------------

@@ -40,18 +40,25 @@ export HOLD_MARGIN_PS      = 10
 # Hold buffers of the ECO took 1.2 ps of setup from one endpoint with no margin
 export ECO_SETUP_MARGIN_PS = 5
 
-# Slew margin of repair on global routes (global_route, eco), in percent of
-# the limit: the scan enable nets of the clock gate copies read about 90 ps
-# faster there than extracted, and 95 pins broke the 320 ps limit in run r08
-export ROUTE_SLEW_MARGIN_PCT = 25
+# The ECO repairs hold on the routed extraction, so it needs only a small
+# margin. At the stages' 10 ps it buffered 510 endpoints in run r10, where
+# 5_2_route had a few endpoints under zero (-9.3 ps worst, -38.5 ps total).
+export ECO_HOLD_MARGIN_PS  = 4
+
+# Slew margin of repair on global routes, in percent of the limit. Global
+# routes read 5% of the nets over 150 ps of extracted slew at least 28%
+# faster than extracted (run r10, checks/rc_correlation.tcl), through
+# detours and via stacks that no wire parasitics model, so the margin
+# covers that 5%.
+export ROUTE_SLEW_MARGIN_PCT = 30
 
 # Slew margin of the ECO's repair. The ECO times an unchanged net on its
-# routed extraction, but a net that it buffers or resizes on global-route
-# estimates, which read the scan enable nets about 90 ps (28% of 320 ps)
-# faster than extracted; 14 such pins stayed over the limit after the ECO at
-# 25% (run r09). The ECO also repairs again on its own extraction while
-# any slew violation is left (eco.tcl).
-export ECO_SLEW_MARGIN_PCT = 40
+# routed extraction and a net that it changes on global-route estimates. A
+# margin sized for the estimates made 723 slew buffers in 427 extracted nets
+# at 40% (run r10), where 9 nets were over 90% of the limit. The nets that
+# the ECO changes are short, and the next round repairs on their extraction
+# while any slew violation is left (eco.tcl).
+export ECO_SLEW_MARGIN_PCT = 10
 
 # ------------------------------------------------------------------------------
 # Global route

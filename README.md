@@ -61,7 +61,7 @@ The test command is
 
 which runs the reference model's self-test, sign-off's lock, design, bench,
 coverage and mutant checks, the four-state reset check, the flow to the placed
-database, the floorplan check and sign-off's early run on the placed
+database, the floorplan check and sign-off's early run of both levels on the placed
 database. It takes about 18 minutes on 8 threads. Other targets:
 
 | Target | Result |
@@ -71,10 +71,13 @@ database. It takes about 18 minutes on 8 threads. Other targets:
 | `make cts`, `global-route`, `route`, `eco`, `eco-vt`, `final` | clock tree, routing, the ECO rounds on the routed database, the Vt ECO, fill and GDS of the closed database |
 | `make recover` | the Vt recovery swap on the closed database, with its GDS |
 | `make signoff` | both databases to GDS, `signoff run` on both levels and every own check, with a summary in build/signoff/summary.txt (several hours from an empty build) |
-| `make insertion-delay`, `scan-shift`, `vt-mix`, `leakage`, `slack-compare` | the project's own checks on a database |
+| `make insertion-delay`, `scan-shift`, `vt-mix`, `leakage` | the project's own checks on a database (`INSERTION_CORNER=tt` or `ff` reports the tree at that corner) |
+| `make slack-compare` | sign-off's worst slack of both levels, mode by mode and corner by corner, from their reports |
+| `make views`, `views-check` | the hand-off views of the recovered database in build/views (GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF, SDC of each mode) and their own check |
+| `make rc-correlation` | global-route and placement estimates with flow/rc.tcl against the routed extraction, by net class and layer |
 | `make floorplan-check`, `utilization` | the floorplan and scan targets, the Vt split |
 | `make xreset` | the four-state reset check in Icarus |
-| `make early` | `signoff run --early` on the placed database |
+| `make early` | `signoff run --early` on the placed database, for both levels |
 | `python3 model/gen_cases.py` | the case files in tests/cases, from the model |
 
 Each flow stage restarts from the previous checkpoint and is redone only when
