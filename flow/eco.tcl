@@ -21,6 +21,14 @@ if {![info exists ::env(ECO_ROUND)]} {
         puts "ECO round $round on $input"
         exec openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] \
             >@stdout 2>@stderr
+
+        # The router keeps its own copy of the design between calls, so after
+        # a retry its report holds markers of the aborted attempt (3,373 in
+        # run r10, none in the written layout). The written database is
+        # checked afresh instead, and the stage fails on any violation.
+        set ::env(ROUTE_CHECK_DB) $::env(RESULTS)/5_3_eco_$round.odb
+        exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/route_check.tcl \
+            >@stdout 2>@stderr
         set file [open $::env(RESULTS)/5_3_eco_$round.slew]
         set violations [string trim [read $file]]
         close $file
@@ -76,7 +84,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
 repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-    -hold_margin $::env(HOLD_MARGIN_PS)
+    -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
 # Only new and resized cells may move: a cell keeps its place while it
 # holds both its master and its location, and is freed again afterwards. A
@@ -92,6 +100,20 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO cells held in place: [llength $locked]"
+
+# A site of padding on each side of a new cell keeps its neighbours' pins
+# reachable. In run r10 the router stopped four times on scan pins beside
+# new buffers that had lost every access point (DRT-1231).
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added [$inst getName]
+    }
+}
+puts "ECO cells added: [llength $added]"
+if {[llength $added]} {
+    set_placement_padding -instances [get_cells $added] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -118,7 +140,12 @@ foreach net [dict values $touched] {
     }
 }
 
-global_route -end_incremental
+# A wrapped edge usage (GRT-0228) stops the incremental update, as at global
+# route (global_route.tcl); the guides then come from a full global route
+if {[catch {global_route -end_incremental} result]} {
+    puts "incremental global route failed ($result), routing again"
+    global_route -allow_congestion
+}
 puts "ECO nets rerouted: [dict size $touched]"
 
 # ------------------------------------------------------------------------------
