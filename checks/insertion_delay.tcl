@@ -44,7 +44,7 @@ foreach net [$block getNets] {
 }
 # Extracted values reach the timer only through a SPEF, read back here
 if {$routed} {
-    set spef $::env(RESULTS)/insertion_delay.spef
+    set spef $::env(RESULTS)/insertion_delay_$corner.spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
