@@ -36,6 +36,10 @@ r10a    433aa48  ECO         -3.3       -4.0         -6.1  0         M    30,396
 r10b    433aa48  Vt ECO      +16.2      0            +1.7  0         --   30,396       r10_signed_off
 r10c    433aa48  sign-off    +16.2      0            +1.7  0         0    30,396       r10_signed_off
 r10d    433aa48  recovered   +16.3      0            +1.7  0         0    30,396       r10_signed_off
+r11a    6349356  global      -18.7      -32.8        +9.7  0         --   30,312       r11_make_signoff
+r11b    6349356  ECO         +7.5       0            +4.0  0         0    30,317       r11_make_signoff
+r11c    6349356  sign-off    +7.5       0            +5.0  0         0    30,317       r11_make_signoff
+r11d    6349356  recovered   +7.5       0            +5.0  0         0    30,317       r11_make_signoff
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
 
 The floorplan area is after scan replacement and taps. Runs r02a and r02b were made
@@ -45,7 +49,7 @@ commit. Run r02a is the first placement, whose worst path ran from
 setup repair was added. The
 picture ``place.png`` is the placed block of run r02c, made by
 ``make runs/place.png``, ``final.png`` the routed and filled closed block of
-run r10, made by ``make runs/final.png``, and ``congestion.png`` and ``channel.png`` are the
+the latest run, made by ``make runs/final.png``, and ``congestion.png`` and ``channel.png`` are the
 global route of run r07b from ``make congestion-map``. Run r07c is
 sign-off's timing and layout checks on the routed database before the ECO,
 whose DRC column counts router violations. Runs r06 to r08 were made on
@@ -61,3 +65,7 @@ column reads M because the router's own report kept 3,373 markers, more than
 the column holds, which sign-off's routing check did not find; r10b the Vt ECO on it, and r10c and
 r10d sign-off's reading of the closed and the recovered database of ``make
 signoff``, both SIGNOFF PASS.
+Runs r11a to r11d are the global route, the ECO's first round (its DRC
+column counts violations of the route check on the written database), and
+sign-off's reading of the closed and the recovered database of ``make
+signoff``, both SIGNOFF PASS; ``final.png`` now shows run r11's closed block.

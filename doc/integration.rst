@@ -1,0 +1,236 @@
+..
+   ============================================================================
+   integration.rst  Lochsa-SUS integration notes
+   ============================================================================
+
+==========================================
+Lochsa-SUS integration notes
+==========================================
+
+Lochsa-SUS is a flat ASAP7 block with one clock, ``clk``, at 1.25 ns (800
+MHz at SS), ten 256x128 SRAM macros and 32 scan chains. The database handed
+over is the recovered one (sign-off level ``lochsa_sus_recovered``): the
+routed, timing-closed database after a threshold-voltage swap that moves,
+adds and removes no cell. Ports and their protocol are given in
+``doc/interface.rst``, function and budgets in ``doc/spec.rst``.
+
+Figures in this document come from run r11 (commit 6349356) unless a
+row says otherwise. The SRAM Liberty is typical only, so every figure that
+rests on it is an estimate.
+
+1 Views
+=======
+
+``make views`` builds the views from the recovered database into
+``build/views/``, and ``make views-check`` holds them together (section 10).
+The following table lists them.
+
+===============================  ==================================================
+File                             Content
+===============================  ==================================================
+``lochsa_sus.gds``               Layout, streamed with the platform's layer map.
+                                 The SRAM cells are empty (abstract view only)
+``lochsa_sus.lef``               Abstract: die outline, port pins, VDD and VSS on
+                                 M9, one obstruction over the die on M1 to M9
+``lochsa_sus_ss.lib``            Timing model, SS (0.63 V, 100 C)
+``lochsa_sus_tt.lib``            Timing model, TT (0.70 V, 25 C)
+``lochsa_sus_ff.lib``            Timing model, FF (0.77 V, 0 C)
+``lochsa_sus.v``                 Signed-off netlist without taps and fill
+``lochsa_sus_physical.v``        Netlist with taps and fill, VDD and VSS ports
+``lochsa_sus_ss.spef``,          Extraction of the routed database. The extraction
+``_tt.spef``, ``_ff.spef``       rules hold one process corner, so the three files
+                                 are the same extraction
+``lochsa_sus_func.sdc``,         Constraints of each mode, with the port delays
+``lochsa_sus_shift.sdc``         written out as numbers against one register
+                                 clock pin
+===============================  ==================================================
+
+Each timing model is written in a session with its corner alone, from the
+func constraints without the driving cell of ``clk`` and the output load, so
+that neither is counted into the arcs. The models carry no OCV derate and no
+clock uncertainty, so the top applies its own. The func model has no arc on
+``scan_enable``, which is held at 0 in that mode, and none on
+``m_axis_tdata[63:62]``, which are tied low.
+
+2 Outline and pins
+==================
+
+The die is 288.036 x 191.970 um (55,294 um2, aspect 1.500), with the core
+2.16 um inside it on every side. The ten macros stand in one row along the
+north edge of the core, and the logic band below them holds every port
+register. The following table gives the pin map.
+
+=======  =====  =====  ==============================================
+Edge     Layer  Pins   Ports
+=======  =====  =====  ==============================================
+West     M4     132    ``s_axis_tdata``, ``s_axis_tvalid``,
+                       ``s_axis_tready``, ``s_axis_tuser``,
+                       ``s_axis_tlast``
+West     M6     32     ``scan_in``
+East     M4     67     ``m_axis_tdata``, ``m_axis_tvalid``,
+                       ``m_axis_tready``, ``m_axis_tlast``
+East     M6     32     ``scan_out``
+South    M5     3      ``clk``, ``rst_n``, ``scan_enable``, within 12 um
+                       of the centre of the core
+=======  =====  =====  ==============================================
+
+West and east pins are spread evenly over the height of the logic band,
+from 2.16 to 105.81 um above the south edge of the die. The block routes signals
+on M1 to M7 and uses M8 and M9 for power, so the top must not route over it
+on any layer. The abstract obstructs M1 to M9 over the whole die, pins
+included, and the top's router must reach each pin from outside the die edge.
+
+3 Power
+=======
+
+The block's supply pins are its M9 straps, 1.6 um wide at a 16 um pitch, VDD
+and VSS alternating, running north to south over the whole die. They feed M8
+straps, short M7 straps, M6 and M5 straps and the M1 and M2 rails; the macros
+join the grid by M5 straps across their M4 supply stripes.
+
+The IR figure assumes supply bumps of 16 um in a checkerboard, 24 um apart
+along rows 48 um apart, so that each rail has a bump every 48 um in both
+directions, with each bump feeding the M9 strap of its rail beneath it. The
+bump positions are listed under ``[power]`` in ``signoff/lochsa_sus.toml``.
+The following table gives the static drop on the workload at TT with every
+macro active.
+
+=========  ===========  ==========
+Rail       Drop         Limit
+=========  ===========  ==========
+VDD        1.25%        3%
+VSS        1.45%        3%
+=========  ===========  ==========
+
+A sparser bump pattern than this raises the drop. The top must supply at
+least this density over the block.
+
+4 Clock
+=======
+
+``clk`` enters on the south edge and drives one tree for registers and
+macros, with the root buffer at the centre of the logic band. Clock gates
+(ICG cells with their test enable on ``scan_enable``) replace leaf buffers.
+The following table gives the insertion delay from the ``clk`` pin on the
+recovered database at each corner, with the extraction and without derates.
+
+=========  ==============  ============  ============  ============
+Corner     Pins            Earliest, ps  Mean, ps      Latest, ps
+=========  ==============  ============  ============  ============
+SS         registers         247.1         277.5         323.5
+SS         macros            280.4         288.7         298.9
+TT         registers         187.6         211.5         251.6
+TT         macros            212.7         220.4         229.2
+FF         registers         154.6         175.0         211.9
+FF         macros            175.2         182.6         190.6
+=========  ==============  ============  ============  ============
+
+The figures come from ``make insertion-delay`` with ``INSERTION_CORNER`` set,
+on the rising edge at each of the 12,664 register and 10 macro clock pins.
+The port budgets count from the mean clock arrival as sign-off computes it,
+269.4 ps at SS, 205.8 ps at TT and 170.6 ps at FF, which lies 6 to 8 ps
+under the register mean of the table. That difference was not traced. A top
+that balances this block to its neighbours against sign-off's mean meets the
+budgets as signed off.
+
+5 Port timing
+=============
+
+Every port is timed to the rising edge of ``clk``, against the mean clock
+arrival at the registers. The following table gives the budgets that the
+block is signed off against in the func mode. Minimum input and output
+delays are 0.
+
+==============  ============  ============
+Ports           Input delay   Output delay
+==============  ============  ============
+``s_axis_*``    560 ps        560 ps
+``m_axis_*``    625 ps        625 ps
+others          625 ps        625 ps
+==============  ============  ============
+
+Inputs are driven by BUFx4_ASAP7_75t_R and ``clk`` by BUFx8_ASAP7_75t_R, and
+outputs see 10 fF. Sign-off meets these budgets with the rest of the block:
+the worst output setup slack is 205.8 ps at SS (``m_axis_tvalid``), the
+worst output hold slack 53.7 ps at FF (``scan_out[14]``), and paths from
+inputs are inside the block's worst setup and hold slack of 7.5 ps at SS and
+5.0 ps at FF. Port registers lie within 40.9 ps of the mean clock arrival at
+SS (limit 62.5 ps). In the shift mode (10 ns) every port has 4.0 ns.
+
+6 Reset
+=======
+
+``rst_n`` is synchronous and active low. It is registered at the pin and
+spread by registered copies of equal depth, so a reset takes effect in the
+cycle after ``rst_n`` is sampled low, and both handshake outputs can rise in
+the cycle after the third edge at which it is sampled high
+(``doc/interface.rst``, section 4). The block needs no reset for its
+datapath registers and none at power-up beyond one ``rst_n`` pulse of at
+least one cycle. After scan shift, functional operation starts with a reset.
+
+7 Scan
+======
+
+Every flop is a scan flop (SDFHx1, mux-D), and shift runs on ``clk`` with
+``scan_enable`` high. The shift mode holds ``scan_enable`` at 1 and
+``rst_n`` at 1, and is timed at 10 ns. The clock gates pass the clock while
+``scan_enable`` is high.
+
+There are 32 chains, ``scan_in[i]`` to ``scan_out[i]``, of 395 or 396 flops,
+stitched by placement after global placement. The SDFH cell's output is QN,
+so every flop inverts the chain, and repair can add inverters between flops.
+The sense of each chain, ``scan_out[i]`` against ``scan_in[i]``, is therefore
+the parity of both. ``make scan-shift`` prints each chain's length and sense,
+writes the full order (``build/scan_shift/chains.txt``) and flushes every
+chain in a simulation of the routed netlist.
+
+8 Power and Vt mix
+==================
+
+The following table gives power on the testbench workload at TT and leakage
+at TT and at SS, 100 C, for both databases. Macro power rests on the SRAM's
+typical Liberty plus the 0.72 mW a macro that the sign-off limits add, and is
+an estimate.
+
+================================  ==============  ==============
+Quantity                          Closed          Recovered
+================================  ==============  ==============
+Power on the workload at TT        59.22 mW        59.17 mW
+Of which macros                   30.06 mW        30.06 mW
+Leakage at TT, 25 C               1.378 mW        1.369 mW
+Leakage at SS, 100 C              2.088 mW        2.020 mW
+Of which macros, both corners     1.289 mW        1.289 mW
+================================  ==============  ==============
+
+The following table gives the Vt mix over standard-cell instances, without
+taps and fill. Clock cells and every clock sink keep their Vt in the
+recovery.
+
+=========  ==============  ==============
+Vt         Closed          Recovered
+=========  ==============  ==============
+SLVT       2.05%           1.52%
+LVT        18.88%          16.21%
+RVT        79.07%          82.27%
+=========  ==============  ==============
+
+9 Estimates and limits of these notes
+=====================================
+
+* Every figure on the SRAM rests on its typical-only Liberty, derated by 10%
+  in sign-off, and on an assumed power of 3 mW a macro. The SRAM GDS cells are
+  empty, so DRC and LVS do not cover the macros.
+* The extraction rules hold one process corner, so SS, TT and FF share one
+  extraction.
+* The IR figure is static, at TT, on the bump pattern of section 3.
+* Timing at the top with these models was not run, nor flat timing of the
+  block inside a top.
+
+10 View check
+=============
+
+``make views-check`` requires the LEF's size to equal the die, the ports of
+the LEF, of each Liberty and of both netlists to equal the RTL's, and, at SS,
+the model's setup at the ``s_axis`` input with the largest setup and its
+clock-to-output at the ``m_axis`` output with the largest delay to agree
+within 2 ps with a report on the extracted database.

@@ -6,15 +6,16 @@ candidate users of a 64-antenna array, on four projection lanes, and returns
 the selected users and their norms on a 64-bit AXI4-Stream. It is a flat ASAP7
 block with ten 256x128 SRAMs, for 800 MHz at the slow corner.
 
-![Routed and filled closed block, run r10 (make runs/final.png)](runs/final.png)
+![Routed and filled closed block, run r11 (make runs/final.png)](runs/final.png)
 
-Both levels are signed off: `make signoff` (run r10, commit 433aa48) gave
-SIGNOFF PASS on the closed database (`lochsa_sus`) and on the recovered
-database that is handed over (`lochsa_sus_recovered`). Of the project's own
-checks, all pass but the slack comparison: the recovered database loses
-0.6 ps of func setup at TT and 0.35 ps of shift hold at FF against the closed
-one, so `make signoff` exits 1 (section "Open items" below). signoff/pending
-holds that row alone. The RTL is frozen (section "RTL freeze" below).
+The design is signed off: `make signoff` of run r11 (commit 6349356, built
+from an empty build folder) gave SIGNOFF PASS on the closed database
+(`lochsa_sus`) and on the recovered database that is handed over
+(`lochsa_sus_recovered`), and every own check passed, the slack comparison
+and the check of the hand-off views included. signoff/pending is empty. The
+RTL is frozen (section "RTL freeze" below). Release 1.0 has not been made:
+it needs a `make signoff` with `signoff run --release` from a clean checkout.
+Integration notes for the top are in doc/integration.rst.
 
 ## Targets and results
 
@@ -25,20 +26,21 @@ commit.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Selection time, worst-case group | at most 19,500 cycles | 17,821 cycles | bench workload, r03, bbb0855 |
-| Setup at SS, 800 MHz, with OCV | slack at least 0 | +16.2 ps closed, +16.3 ps recovered, sign-off | r10, 433aa48 |
-| Hold at SS, TT and FF | slack at least 0 | +1.7 ps at FF closed and recovered, sign-off | r10, 433aa48 |
-| Clock insertion delay at SS | at most 350 ps | 326.4 ps worst gated flop, routed (342.7 ps with derates) | r10, 433aa48 |
-| Clock slew at TT | at most 60 ps | 31.8 ps closed, 31.5 ps recovered, sign-off | r10, 433aa48 |
-| Signal slew | Liberty's 320 ps | 253.8 ps worst at SS, sign-off, closed database | r10, 433aa48 |
+| Setup at SS, 800 MHz, with OCV | slack at least 0 | +7.5 ps closed and recovered, sign-off | r11, 6349356 |
+| Hold at SS, TT and FF | slack at least 0 | +5.0 ps at FF closed and recovered, sign-off | r11, 6349356 |
+| Clock insertion delay at SS | at most 350 ps | 323.5 ps worst gated flop, routed (339.7 ps with derates) | r11, 6349356 |
+| Clock slew at TT | at most 60 ps | 31.2 ps closed and recovered, sign-off | r11, 6349356 |
+| Signal slew | Liberty's 320 ps | 274.3 ps worst at SS, sign-off | r11, 6349356 |
 | Starting utilization | 53% | 53.02% | r01, bbb0855 |
-| Outline | 3:2, long edges north and south | 288.036 x 191.970 um die, frozen | r01, 06fd09f |
+| Outline | die 55,290 to 55,300 um2, aspect 1.499 to 1.501 | 288.036 x 191.970 um, 55,294.3 um2, 1.5004, sign-off | r11, 6349356 |
 | Scan chains | at most 500 flops | 32 chains of 395 to 396 | r02c, bbb0855 |
-| SLVT share, recovered database | at most 32% | 1.91% of 119,278 cells | r10, 433aa48 |
-| RVT share, recovered database | at least 35% | 87.22% | r10, 433aa48 |
-| Static IR drop per rail | at most 3% | 1.54% VDD, 1.40% VSS, sign-off, fed at the bump checkerboard | r10, 433aa48 |
-| Power on the workload at TT | reported | 58.81 mW closed, 58.59 mW recovered, of which 30.06 mW in the macros, sign-off | r10, 433aa48 |
-| Leakage of both databases | reported at TT and SS | closed 1.382 mW at TT, 2.110 mW at SS 100 C; recovered 1.356 and 1.894 mW; macros 1.289 mW of each (typical view) | r10, 433aa48 |
-| Placed cells | about 50,000 (estimate) | 101,810 at synthesis, 119,278 routed without taps and fill, corrected | r01, r10 |
+| SLVT share, recovered database | at most 32% | 1.52% of 119,220 cells | r11, 6349356 |
+| RVT share, recovered database | at least 35% | 82.27% | r11, 6349356 |
+| Static IR drop per rail | at most 3% | 1.25% VDD, 1.45% VSS, sign-off, fed at the bump checkerboard | r11, 6349356 |
+| Power on the workload at TT | reported | 59.22 mW closed, 59.17 mW recovered, of which 30.06 mW in the macros, sign-off | r11, 6349356 |
+| Leakage of both databases | reported at TT and SS | closed 1.378 mW at TT, 2.088 mW at SS 100 C; recovered 1.369 and 2.020 mW; macros 1.289 mW of each (typical view) | r11, 6349356 |
+| Placed cells | about 50,000 (estimate) | 101,810 at synthesis, 119,220 routed without taps and fill, corrected | r01, r11 |
+| No timing lost in the recovery | every mode and corner, setup and hold | no scene loses, slack comparison of sign-off's figures | r11, 6349356 |
 | Mutants caught, all and control | 85% and 70% | 93.3% and 95% | sign-off mutants, ee10fb8 |
 | Coverage, lines and branches | 90% each | 98.8% and 96.3% | r03, 2f47669 |
 
@@ -62,7 +64,7 @@ The test command is
 which runs the reference model's self-test, sign-off's lock, design, bench,
 coverage and mutant checks, the four-state reset check, the flow to the placed
 database, the floorplan check and sign-off's early run of both levels on the placed
-database. It takes about 18 minutes on 8 threads. Other targets:
+database. It takes about 20 minutes on 8 threads. Other targets:
 
 | Target | Result |
 |---|---|
@@ -95,7 +97,7 @@ the content of its inputs changes. `build/` may be a link to a cache folder.
 | flow/ | Yosys and OpenROAD scripts, one a stage, and their settings |
 | checks/ | the project's own checks |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, review table |
+| doc/ | specification, interface, integration notes, review table |
 | runs/ | table of runs, run records and the layout picture |
 
 ## RTL freeze
@@ -110,29 +112,30 @@ report, a review or a failing test. Coverage is part of CI from here on.
 
 ## Open items and known weaknesses
 
-Sign-off showed no miss on either level in run r10. signoff/pending holds
-the project's own slack comparison miss, with its figures. Beyond that:
+Sign-off showed no miss on either level in run r11, and signoff/pending is
+empty. Beyond that:
 
-* The slack comparison fails on run r10: the recovered database loses
-  0.57 ps of func setup at TT (329.2 to 328.6 ps) and, in the shift mode,
-  5 to 9 ps of setup slack above 5.5 ns and 0.35 ps of hold at FF (5.56 to
-  5.21 ps). The recovery judges only the func mode, in one session of three
-  corners whose TT reading differs from one session per corner by about
-  0.5 ps. It has to judge both modes as the comparison does. Sign-off's
-  slack passes on both databases.
-* The slack comparison's shift-mode figures differ from sign-off's (hold at
-  FF 5.6 ps against sign-off's 1.7 ps, equal there to func); not traced.
-* After the ECO the router's own report keeps markers (3,373 in run r10)
-  that sign-off's routing check and the DRC deck do not find. They were not
-  traced one by one, and the deck runs on 116 of 580 windows.
-* Hold at FF closes by 1.7 ps (run r10), under the Vt ECO's own 5 ps aim:
-  the Vt ECO found no further swap on that path.
-* The recovery judges the func mode only, at TT, SS and FF; the shift mode
-  is judged by the slack comparison and by sign-off on the recovered
-  database.
-* The ECO's router stops on scan pins that lose their access point beside
-  a new cell (DRT-1231); the ECO frees those nets and routes again, four
-  attempts in run r10, each about 17 minutes.
+* Release 1.0 is not made: `make signoff THREADS=8 SIGNOFF_FLAGS="--release
+  --record"` from a clean checkout with an empty build is still to run.
+* Global route stops on GRT-0228 (an edge usage of 65535, an underflow of
+  this OpenROAD release) in its incremental update after repair. The stage
+  then routes again from scratch and repairs once more outside the
+  incremental mode (flow/global_route.tcl); the ECO routes globally again in
+  full if it meets the same error.
+* Single nets with detours still read up to half their extracted slew at
+  global route, whatever the wire parasitics (runs/r11_make_signoff.rst,
+  section 5), so global route repairs slew at a 30% margin.
+* The route check of the ECO keeps only markers that both of its tilings
+  report, to drop the checker's false markers at tile edges, so a real
+  violation seen by one tiling alone would be missed. The ECO still retries
+  in the same session after DRT-1231, which did not occur in run r11.
+* The recovery leaves clock sinks at their Vt, since a swapped flop moves the
+  clock arrivals and the port budgets' reference pin; recovered leakage at
+  SS is 2.020 mW against 1.894 mW in run r10, which swapped them.
+* The mean clock arrival that sign-off counts the port budgets from lies 6 to
+  8 ps under the register mean of the project's insertion delay report; not
+  traced (doc/integration.rst, section 4).
+* The DRC deck runs on 116 of the die's 580 windows.
 * The IR drop assumes supply bumps of 16 um in a checkerboard, 24 um apart
   along rows 48 um apart (signoff/lochsa_sus.toml). Chip integration must
   give at least that density over the block.
