@@ -64,7 +64,7 @@ The test command is
 which runs the reference model's self-test, sign-off's lock, design, bench,
 coverage and mutant checks, the four-state reset check, the flow to the placed
 database, the floorplan check and sign-off's early run of both levels on the placed
-database. It takes about 20 minutes on 8 threads. Other targets:
+database. It takes about 27 minutes on 8 threads. Other targets:
 
 | Target | Result |
 |---|---|
