@@ -158,6 +158,18 @@ proc arrivals {sinks} {
 }
 
 set derated [arrivals $sinks]
+
+# The mean that the port budgets count from, as the SDC's clock arrival
+# procedures give it: at each register clock pin (clock gates and macros
+# left out), midway between the early and the late latency, both with the
+# SDC's derates
+if {[info commands mean_clock_arrival] eq ""} {
+    error "the constraints did not source the clock arrival procedures"
+}
+set budget_mean [mean_clock_arrival clk]
+if {![string is double -strict $budget_mean] || $budget_mean <= 0} {
+    error "no mean clock arrival for the port budgets ($budget_mean)"
+}
 unset_timing_derate
 set nominal [arrivals $sinks]
 
@@ -193,6 +205,16 @@ foreach kind {flop "gated flop" macro} {
         [lindex $sorted 0 0] [expr {$total / [llength $sorted]}] \
         [lindex $sorted end 0] [lindex $late end 0] [lindex $sorted end 1]]
 }
+set registers [concat [dict get $nominal flop] [dict get $nominal "gated flop"]]
+set total 0.0
+foreach row $registers {
+    set total [expr {$total + [lindex $row 0]}]
+}
+lappend lines ""
+lappend lines [format "Register mean, latest nominal arrival:              %9.1f ps over %d pins" \
+    [expr {$total / [llength $registers]}] [llength $registers]]
+lappend lines [format "Register mean as the port budgets count it:         %9.1f ps (midway between early and late, derated)" \
+    $budget_mean]
 if {[llength $failures]} {
     lappend lines ""
     lappend lines "Over the limit: [llength $failures]"

@@ -11,6 +11,19 @@ set spef      [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "[fi
 set corners   {ss tt ff}
 set tolerance 2.0
 
+# The arcs are compared at one corner a session, the corner of VIEW_CORNER,
+# because a session with several corners loaded mixes their delays, which is
+# the fault this comparison is there to find
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
+set libraries [dict create \
+    ss $::env(SS_LIBS) \
+    tt [string map {_SS_ _TT_} $::env(SS_LIBS)] \
+    ff $::env(FF_LIBS)]
+if {$corner ni $corners} {
+    puts "VIEWS CHECK FAIL: unknown corner '$corner'"
+    exit 1
+}
+
 proc read_text {name} {
     set file [open $name]
     set text [read $file]
@@ -65,12 +78,30 @@ proc table_value {axis values load} {
     return [expr {$y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
 }
 
-# One path report, printed and returned
-proc report_path {args} {
+# Clock-to-output of one output pin's arc at an external load, rise and
+# fall, with the load that the table is read at
+proc output_delays {library name chunk load} {
+    if {![regexp {capacitance : (\S+);} $chunk -> pin_load]
+        || ![regexp {rising_edge;\s*cell_rise\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);.*cell_fall\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);} $chunk -> rise_axis rise_values fall_axis fall_values]} {
+        error "$library: no clock-to-output arc at $name"
+    }
+    set total [expr {$load + $pin_load}]
+    return [dict create \
+        rise [table_value [split [string map {" " ""} $rise_axis] ,] [split [string map {" " ""} $rise_values] ,] $total] \
+        fall [table_value [split [string map {" " ""} $fall_axis] ,] [split [string map {" " ""} $fall_values] ,] $total] \
+        load $total]
+}
+
+# One path report, latest (max) or earliest (min), returned, and printed
+# unless print_reports is 0
+set print_reports 1
+proc report_path {side args} {
     utl::redirectStringBegin
-    report_checks {*}$args -path_delay max -format full -digits 3
+    report_checks {*}$args -path_delay $side -format full -digits 3
     set text [utl::redirectStringEnd]
-    puts -nonewline $text
+    if {$::print_reports} {
+        puts -nonewline $text
+    }
     return $text
 }
 
@@ -80,10 +111,10 @@ try {
     # --------------------------------------------------------------------------
 
     set stem $views/$design
-    set files [list rtl/$design.v $database $spef $views/work/model_ss.sdc \
+    set files [list rtl/$design.v $database $spef $views/work/model_$corner.sdc \
         $stem.gds $stem.lef $stem.v ${stem}_physical.v $stem\_func.sdc $stem\_shift.sdc]
-    foreach corner $corners {
-        lappend files $stem\_$corner.lib $stem\_$corner.spef
+    foreach file_corner $corners {
+        lappend files $stem\_$file_corner.lib $stem\_${file_corner}_early.lib $stem\_$file_corner.spef
     }
     set missing {}
     foreach file $files {
@@ -181,26 +212,31 @@ try {
     # Liberty
     # --------------------------------------------------------------------------
 
-    foreach corner $corners {
-        set library [read_text $stem\_$corner.lib]
-        if {![regexp "library \\(\"?${design}_$corner\"?\\)" $library]
+    # A model and an early model (for hold) at each corner
+    set models {}
+    foreach lib_corner $corners {
+        lappend models $lib_corner ${lib_corner}_early
+    }
+    foreach model $models {
+        set library [read_text $stem\_$model.lib]
+        if {![regexp "library \\(\"?${design}_$model\"?\\)" $library]
             || ![regexp "cell \\(\"?$design\"?\\)" $library]} {
-            error "$stem\_$corner.lib: no library ${design}_$corner with cell $design"
+            error "$stem\_$model.lib: no library ${design}_$model with cell $design"
         }
         set supplies [regexp -all -inline {pg_pin\("?(\w+)"?\)\s*\{\s*voltage_name\s*:\s*\w+\s*;\s*pg_type\s*:\s*(\w+)\s*;} $library]
         if {[lsort [lmap {match net type} $supplies {list $net $type}]] ne {{VDD primary_power} {VSS primary_ground}}} {
-            error "$stem\_$corner.lib: supply pins {$supplies}, not VDD and VSS"
+            error "$stem\_$model.lib: supply pins {$supplies}, not VDD and VSS"
         }
         set ports {}
-        set pins($corner) {}
+        set pins($model) {}
         foreach chunk [lrange [split [string map {pg_pin( supply( pin( \x01} $library] \x01] 1 end] {
             if {![regexp {^"?([^")]+)"?\)\s*\{\s*direction\s*:\s*(\w+)\s*;} $chunk -> name direction]} {
-                error "$stem\_$corner.lib: unparsed pin [string range $chunk 0 40]"
+                error "$stem\_$model.lib: unparsed pin [string range $chunk 0 40]"
             }
             dict set ports $name $direction
-            dict set pins($corner) $name $chunk
+            dict set pins($model) $name $chunk
         }
-        compare_ports $stem\_$corner.lib $ports $rtl
+        compare_ports $stem\_$model.lib $ports $rtl
     }
 
     # --------------------------------------------------------------------------
@@ -255,43 +291,60 @@ try {
         error "constraints/${design}_func.sdc: no set_load on all outputs"
     }
 
-    # Largest setup over the s_axis inputs and largest clock-to-output over
-    # the m_axis outputs at that load
+    # Largest setup and largest hold over the s_axis inputs, and largest
+    # clock-to-output over the m_axis outputs at that load, in the model. The
+    # model has one clock-to-output arc a pin, from its latest path; the early
+    # model has the arc of its earliest path. Both are compared at every
+    # output that has an arc.
     set input ""
+    set hold_input ""
     set output ""
-    dict for {name chunk} $pins(ss) {
+    set modelled_outputs {}
+    dict for {name chunk} $pins($corner) {
         if {[string match s_axis* $name] && [dict get $rtl $name] eq "input"} {
             if {![regexp {setup_rising;\s*rise_constraint\(scalar\)\s*\{\s*values\("([^"]+)"\);\s*\}\s*fall_constraint\(scalar\)\s*\{\s*values\("([^"]+)"\);} $chunk -> rise fall]} {
-                error "$stem\_ss.lib: no setup arc at $name"
+                error "$stem\_$corner.lib: no setup arc at $name"
             }
             if {$input eq "" || max($rise, $fall) > max([dict get $setup rise], [dict get $setup fall])} {
                 set input $name
                 set setup [dict create rise $rise fall $fall]
             }
+            if {![regexp {hold_rising;\s*rise_constraint\(scalar\)\s*\{\s*values\("([^"]+)"\);\s*\}\s*fall_constraint\(scalar\)\s*\{\s*values\("([^"]+)"\);} $chunk -> rise fall]} {
+                error "$stem\_$corner.lib: no hold arc at $name"
+            }
+            if {$hold_input eq "" || max($rise, $fall) > max([dict get $hold rise], [dict get $hold fall])} {
+                set hold_input $name
+                set hold [dict create rise $rise fall $fall]
+            }
         }
         # The reserved result bits are tied off and have no arc
-        if {[string match m_axis* $name] && [dict get $rtl $name] eq "output"
-            && [string first "timing()" $chunk] >= 0} {
-            if {![regexp {capacitance : (\S+);} $chunk -> pin_load]
-                || ![regexp {rising_edge;\s*cell_rise\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);.*cell_fall\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);} $chunk -> rise_axis rise_values fall_axis fall_values]} {
-                error "$stem\_ss.lib: no clock-to-output arc at $name"
-            }
-            set total [expr {$load + $pin_load}]
-            set rise [table_value [split [string map {" " ""} $rise_axis] ,] [split [string map {" " ""} $rise_values] ,] $total]
-            set fall [table_value [split [string map {" " ""} $fall_axis] ,] [split [string map {" " ""} $fall_values] ,] $total]
-            if {$output eq "" || max($rise, $fall) > max([dict get $delay rise], [dict get $delay fall])} {
-                set output $name
-                set delay [dict create rise $rise fall $fall]
-                set output_load $total
-            }
+        if {[dict get $rtl $name] ne "output"} {
+            continue
+        }
+        set early_chunk [dict get $pins(${corner}_early) $name]
+        set has_arc [expr {[string first "timing()" $chunk] >= 0}]
+        if {$has_arc != ([string first "timing()" $early_chunk] >= 0)} {
+            error "$name has an arc in only one of $stem\_$corner.lib and $stem\_${corner}_early.lib"
+        }
+        if {!$has_arc} {
+            continue
+        }
+        set latest   [output_delays $stem\_$corner.lib $name $chunk $load]
+        set earliest [output_delays $stem\_${corner}_early.lib $name $early_chunk $load]
+        dict set modelled_outputs $name [list $latest $earliest]
+        if {[string match m_axis* $name]
+            && ($output eq "" || max([dict get $latest rise], [dict get $latest fall]) > max([dict get $delay rise], [dict get $delay fall]))} {
+            set output $name
+            set delay $latest
+            set output_load [dict get $latest load]
         }
     }
 
     # --------------------------------------------------------------------------
-    # Database at SS
+    # Database at the corner
     # --------------------------------------------------------------------------
 
-    foreach file $::env(SS_LIBS) {
+    foreach file [dict get $libraries $corner] {
         read_liberty $file
     }
     read_liberty $::env(MACRO_LIB)
@@ -317,18 +370,18 @@ try {
     # The load goes on before the constraints, because the SDC times the
     # design to place its port delays, and a load set after that is not
     # seen until the extraction is read again
-    set_load $load [get_ports $output]
-    read_sdc $views/work/model_ss.sdc
+    set_load $load [get_ports [dict keys $modelled_outputs]]
+    read_sdc $views/work/model_$corner.sdc
 
     # --------------------------------------------------------------------------
-    # Arcs at SS against the database
+    # Arcs at the corner against the database
     # --------------------------------------------------------------------------
 
     # Setup as write_timing_model forms it: data delay from the input, less
     # the capture clock latency, plus the library setup time
     set results {}
     foreach edge {rise fall} {
-        set text [report_path -${edge}_from [get_ports $input]]
+        set text [report_path max -${edge}_from [get_ports $input]]
         if {![regexp -line {^\s*\S+\s+(\S+) ([v^]) input external delay$} $text -> start mark]
             || ![regexp -line {^\s+(\S+)\s+data arrival time$} $text -> arrival]
             || [llength [set latencies [regexp -all -inline -line {^\s*(\S+)\s+\S+\s+clock network delay \(propagated\)$} $text]]] != 4
@@ -342,14 +395,76 @@ try {
         lappend results "setup $input $edge" [dict get $setup $edge] $reported
     }
 
+    # Hold likewise: the capture clock latency plus the library hold time,
+    # less the earliest data delay from the input
+    foreach edge {rise fall} {
+        set text [report_path min -${edge}_from [get_ports $hold_input]]
+        if {![regexp -line {^\s*\S+\s+(\S+) ([v^]) input external delay$} $text -> start mark]
+            || ![regexp -line {^\s+(\S+)\s+data arrival time$} $text -> arrival]
+            || [llength [set latencies [regexp -all -inline -line {^\s*(\S+)\s+\S+\s+clock network delay \(propagated\)$} $text]]] != 4
+            || ![regexp -line {^\s*(\S+)\s+\S+\s+library hold time$} $text -> library_hold]} {
+            error "unparsed hold report from $hold_input"
+        }
+        if {$mark ne [dict get {rise ^ fall v} $edge]} {
+            error "the hold report from $hold_input starts on the wrong edge"
+        }
+        set reported [expr {[lindex $latencies 3] + $library_hold - ($arrival - $start)}]
+        lappend results "hold $hold_input $edge" [dict get $hold $edge] $reported
+    }
+
     # Clock-to-output as the arrival after the launching edge at 0
     foreach edge {rise fall} {
-        set text [report_path -${edge}_to [get_ports $output]]
+        set text [report_path max -${edge}_to [get_ports $output]]
         if {![regexp -line {^\s*\S+\s+(\S+)\s+clock clk \(rise edge\)$} $text -> launch]
             || ![regexp -line {^\s+(\S+)\s+data arrival time$} $text -> arrival]} {
             error "unparsed report to $output"
         }
         lappend results "clock to $output $edge" [dict get $delay $edge] [expr {$arrival - $launch}]
+    }
+
+    # Every output with an arc: the model against its latest path, the early
+    # model against its earliest path
+    set ::print_reports 0
+    set output_rows {}
+    set outputs_worst {0.0 ""}
+    set early_worst {0.0 ""}
+    set optimism {0.0 ""}
+    dict for {name pair} $modelled_outputs {
+        lassign $pair latest earliest
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                set text [report_path $side -${edge}_to [get_ports $name]]
+                if {![regexp -line {^\s*\S+\s+(\S+)\s+clock clk \(rise edge\)$} $text -> launch]
+                    || ![regexp -line {^\s+(\S+)\s+data arrival time$} $text -> arrival]} {
+                    error "unparsed $side report to $name"
+                }
+                set path_time($side) [expr {$arrival - $launch}]
+            }
+            lappend output_rows [list $name $edge [dict get $latest $edge] $path_time(max) [dict get $earliest $edge] $path_time(min)]
+            set difference [expr {abs([dict get $latest $edge] - $path_time(max))}]
+            if {$difference >= [lindex $outputs_worst 0]} {
+                set outputs_worst [list $difference "$name $edge"]
+            }
+            set difference [expr {abs([dict get $earliest $edge] - $path_time(min))}]
+            if {$difference >= [lindex $early_worst 0]} {
+                set early_worst [list $difference "$name $edge"]
+            }
+            set above [expr {[dict get $latest $edge] - $path_time(min)}]
+            if {$above >= [lindex $optimism 0]} {
+                set optimism [list $above "$name $edge"]
+            }
+        }
+    }
+    set ::print_reports 1
+
+    # The outputs whose arcs lie furthest from the database
+    puts [format "%-22s %-5s %10s %10s %10s %10s" Output Edge "Model" "Latest" "Early" "Earliest"]
+    set ranked [lsort -command {apply {{a b} {
+        expr {max(abs([lindex $a 2] - [lindex $a 3]), abs([lindex $a 4] - [lindex $a 5]))
+              > max(abs([lindex $b 2] - [lindex $b 3]), abs([lindex $b 4] - [lindex $b 5])) ? -1 : 1}
+    }}} $output_rows]
+    foreach row [lrange $ranked 0 5] {
+        puts [format "%-22s %-5s %10.3f %10.3f %10.3f %10.3f" {*}$row]
     }
 
     set worst 0.0
@@ -360,13 +475,25 @@ try {
         puts [format "%-34s %12.3f %12.3f %10.3f" $arc $modelled $reported $difference]
     }
     puts [format "Load at %s: %.3f fF" $output $output_load]
+    puts [format "All %d outputs with an arc: the model within %.3f ps of the latest path (%s), the early model within %.3f ps of the earliest (%s)" \
+        [dict size $modelled_outputs] {*}$outputs_worst {*}$early_worst]
+    puts [format "The model's arc lies up to %.3f ps above the earliest path (%s), which the early model takes out" {*}$optimism]
     if {$worst > $tolerance} {
-        error [format "the SS model differs from the database by %.3f ps, more than %.1f ps" $worst $tolerance]
+        error [format "the %s model differs from the database by %.3f ps, more than %.1f ps" [string toupper $corner] $worst $tolerance]
     }
+    if {[lindex $outputs_worst 0] > $tolerance} {
+        error [format "the %s model's clock-to-output at %s differs from the latest path by %.3f ps, more than %.1f ps" \
+            [string toupper $corner] [lindex $outputs_worst 1] [lindex $outputs_worst 0] $tolerance]
+    }
+    if {[lindex $early_worst 0] > $tolerance} {
+        error [format "the %s early model's clock-to-output at %s differs from the earliest path by %.3f ps, more than %.1f ps" \
+            [string toupper $corner] [lindex $early_worst 1] [lindex $early_worst 0] $tolerance]
+    }
+    set worst [expr {max($worst, [lindex $outputs_worst 0], [lindex $early_worst 0])}]
 } on error {message} {
     puts "VIEWS CHECK FAIL: $message"
     exit 1
 }
 
-puts [format "VIEWS CHECK PASS: ports of LEF, 3 Liberty and 2 netlists match the RTL, LEF %s x %s um, arcs within %.3f ps" \
-    $lef_width $lef_height $worst]
+puts [format "VIEWS CHECK PASS: ports of LEF, 6 Liberty and 2 netlists match the RTL, LEF %s x %s um, %s arcs within %.3f ps" \
+    $lef_width $lef_height [string toupper $corner] $worst]

@@ -13,12 +13,13 @@ export VIEWS VIEWS_DB VIEWS_SPEF
 
 VIEWS_LAYOUT  = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _physical.v)
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEWS_EARLY   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner)_early.lib)
 VIEWS_SPEFS   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 VIEWS_SDCS    = $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
 .PHONY: views views-check
 
-views: $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_SPEFS) $(VIEWS_SDCS)
+views: $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_SPEFS) $(VIEWS_SDCS)
 
 # One OpenROAD session with its log and run time
 define views_session
@@ -44,6 +45,10 @@ $(VIEWS_LIBERTY): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) flow/views
                                             constraints/$(DESIGN)_func.sdc
 	$(call views_session,model_$*,VIEW_CORNER=$*,flow/views_model.tcl)
 
+# The early model for hold is written in the same session
+$(VIEWS_EARLY): $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS)/$(DESIGN)_%.lib
+	@test -s $@ || { echo "$@ is missing: the session that wrote $< did not write it"; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
@@ -67,6 +72,12 @@ $(VIEWS_SDCS): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_sd
 # ------------------------------------------------------------------------------
 
 # Runs on the views as they stand, so that a missing file fails instead of
-# being built
+# being built. The arcs are compared one corner a session; every corner runs
+# even after a failure.
 views-check:
-	$(VIEWS_OPENROAD) checks/views.tcl
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	    echo "views-check at $$corner"; \
+	    VIEW_CORNER=$$corner $(VIEWS_OPENROAD) checks/views.tcl || status=1; \
+	done; \
+	exit $$status
