@@ -14,8 +14,8 @@ routed, timing-closed database after a threshold-voltage swap that moves,
 adds and removes no cell. Ports and their protocol are given in
 ``doc/interface.rst``, function and budgets in ``doc/spec.rst``.
 
-Figures in this document come from run r11 (commit 6349356) unless a
-row says otherwise. The SRAM Liberty is typical only, so every figure that
+Figures in this document come from run r12, release 1.0 (commit e501617,
+``runs/r12_release.rst``), unless a row says otherwise. The SRAM Liberty is typical only, so every figure that
 rests on it is an estimate.
 
 1 Views
@@ -35,6 +35,9 @@ File                             Content
 ``lochsa_sus_ss.lib``            Timing model, SS (0.63 V, 100 C)
 ``lochsa_sus_tt.lib``            Timing model, TT (0.70 V, 25 C)
 ``lochsa_sus_ff.lib``            Timing model, FF (0.77 V, 0 C)
+``lochsa_sus_ss_early.lib``,     Early timing model of each corner, for hold:
+``_tt_early.lib``,               the model with each output's clock-to-output
+``_ff_early.lib``                at its earliest path
 ``lochsa_sus.v``                 Signed-off netlist without taps and fill
 ``lochsa_sus_physical.v``        Netlist with taps and fill, VDD and VSS ports
 ``lochsa_sus_ss.spef``,          Extraction of the routed database. The extraction
@@ -50,7 +53,24 @@ func constraints without the driving cell of ``clk`` and the output load, so
 that neither is counted into the arcs. The models carry no OCV derate and no
 clock uncertainty, so the top applies its own. The func model has no arc on
 ``scan_enable``, which is held at 0 in that mode, and none on
-``m_axis_tdata[63:62]``, which are tied low.
+``m_axis_tdata[63:62]``, which are tied low. The clock's insertion delay is
+inside the arcs, and ``clk`` carries it as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs.
+
+OpenROAD's ``write_timing_model`` gives each output one clock-to-output arc,
+from its latest path, and leaves out the wire from the last cell to the pin.
+The same session therefore times every output on the extracted database at
+the func load of 10 fF and moves each output's delay tables: in the model to
+the latest path, in the early model to the earliest. The top reads the pair
+of each corner as its late and early library, for example in OpenSTA
+``read_liberty -max lochsa_sus_ff.lib`` and ``read_liberty -min
+lochsa_sus_ff_early.lib``. A top that reads the model alone for hold sees an
+output change later than it can: by up to 104.9 ps at FF, 142.8 ps at TT
+and 214.9 ps at SS, each at ``s_axis_tready``, which several registers
+reach. Away from 10 fF the
+tables keep the slope that ``write_timing_model`` gives, without the wire's
+resistance, and the transitions are those of the latest path. The moves of
+each output are listed in ``build/views/work/model_shift_CORNER.txt``.
 
 2 Outline and pins
 ==================
@@ -119,19 +139,22 @@ Corner     Pins            Earliest, ps  Mean, ps      Latest, ps
 =========  ==============  ============  ============  ============
 SS         registers         247.1         277.5         323.5
 SS         macros            280.4         288.7         298.9
-TT         registers         187.6         211.5         251.6
+TT         registers         187.6         211.6         251.6
 TT         macros            212.7         220.4         229.2
 FF         registers         154.6         175.0         211.9
 FF         macros            175.2         182.6         190.6
 =========  ==============  ============  ============  ============
 
 The figures come from ``make insertion-delay`` with ``INSERTION_CORNER`` set,
-on the rising edge at each of the 12,664 register and 10 macro clock pins.
-The port budgets count from the mean clock arrival as sign-off computes it,
-269.4 ps at SS, 205.8 ps at TT and 170.6 ps at FF, which lies 6 to 8 ps
-under the register mean of the table. That difference was not traced. A top
-that balances this block to its neighbours against sign-off's mean meets the
-budgets as signed off.
+on the latest nominal arrival of the rising edge at each of the 12,664
+register and 10 macro clock pins. The port budgets count from another mean,
+the one that the constraints' clock arrival procedures compute and sign-off
+reads: at each register clock pin, clock gates and macros left out, midway
+between the early and the late latency, both with the constraints' derates
+(0.95 early, 1.05 late). The same report prints it: 269.4 ps at SS,
+205.8 ps at TT and 170.6 ps at FF, which lies 8.1, 5.8 and 4.4 ps under the
+latest nominal mean of the table. A top that balances this block to its
+neighbours against that mean meets the budgets as signed off.
 
 5 Port timing
 =============
@@ -229,8 +252,14 @@ RVT        79.07%          82.27%
 10 View check
 =============
 
-``make views-check`` requires the LEF's size to equal the die, the ports of
-the LEF, of each Liberty and of both netlists to equal the RTL's, and, at SS,
-the model's setup at the ``s_axis`` input with the largest setup and its
-clock-to-output at the ``m_axis`` output with the largest delay to agree
-within 2 ps with a report on the extracted database.
+``make views-check`` requires the LEF's size to equal the die and its
+obstructions to cover M1 to M9, and the ports of the LEF, of the six Liberty
+files and of both netlists to equal the RTL's. Then, in one session a
+corner, with that corner's libraries and the extraction, it requires within
+2 ps of a report on the database: the model's setup and hold at the
+``s_axis`` input with the largest of each, the model's clock-to-output at
+every output against its latest path, and the early model's against its
+earliest path, each at the func load of 10 fF. Every arc agreed within
+0.001 ps at each corner in run r12. The check was seen failing on an FF
+model that carried SS delays (by 276.5 ps) and on an early model equal to
+the model (by 104.9 ps).

@@ -353,7 +353,7 @@ Margin to 350 ps                           102
 
 The margin covers a fourth trunk level, should the tree builder need one,
 and the larger loads of the macro clock pins (about 25 fF each). On the
-closed database of run r11 the latest pins at SS are 289.4 ps for free
+closed database of runs r11 and r12 the latest pins at SS are 289.4 ps for free
 flops, 323.5 ps for gated flops and 298.9 ps for macro clock pins, without
 derates, and 339.7 ps for gated flops with the 5% late derate.
 

@@ -40,6 +40,10 @@ r11a    6349356  global      -18.7      -32.8        +9.7  0         --   30,312
 r11b    6349356  ECO         +7.5       0            +4.0  0         0    30,317       r11_make_signoff
 r11c    6349356  sign-off    +7.5       0            +5.0  0         0    30,317       r11_make_signoff
 r11d    6349356  recovered   +7.5       0            +5.0  0         0    30,317       r11_make_signoff
+r12a    e501617  global      -18.7      -32.8        +9.7  0         --   30,312       r12_release
+r12b    e501617  ECO         +7.5       0            +4.0  0         0    30,317       r12_release
+r12c    e501617  sign-off    +7.5       0            +5.0  0         0    30,317       r12_release
+r12d    e501617  recovered   +7.5       0            +5.0  0         0    30,317       r12_release
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
 
 The floorplan area is after scan replacement and taps. Runs r02a and r02b were made
@@ -68,4 +72,8 @@ signoff``, both SIGNOFF PASS.
 Runs r11a to r11d are the global route, the ECO's first round (its DRC
 column counts violations of the route check on the written database), and
 sign-off's reading of the closed and the recovered database of ``make
-signoff``, both SIGNOFF PASS; ``final.png`` now shows run r11's closed block.
+signoff``, both SIGNOFF PASS. Runs r12a to r12d are the same stages of the
+release, ``make signoff`` with ``signoff run --release`` from a clean clone
+and an empty build, both levels SIGNOFF PASS; every figure equals run r11's,
+and ``final.png`` shows run r12's closed block, equal in every pixel to run
+r11's.

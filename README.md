@@ -6,16 +6,16 @@ candidate users of a 64-antenna array, on four projection lanes, and returns
 the selected users and their norms on a 64-bit AXI4-Stream. It is a flat ASAP7
 block with ten 256x128 SRAMs, for 800 MHz at the slow corner.
 
-![Routed and filled closed block, run r11 (make runs/final.png)](runs/final.png)
+![Routed and filled closed block, run r12 (make runs/final.png)](runs/final.png)
 
-The design is signed off: `make signoff` of run r11 (commit 6349356, built
-from an empty build folder) gave SIGNOFF PASS on the closed database
+Release 1.0 is made from commit e501617: `make signoff` with `signoff run
+--release` on a clean clone that began with an empty build folder (run r12,
+runs/r12_release.rst) gave SIGNOFF PASS on the closed database
 (`lochsa_sus`) and on the recovered database that is handed over
 (`lochsa_sus_recovered`), and every own check passed, the slack comparison
 and the check of the hand-off views included. signoff/pending is empty. The
-RTL is frozen (section "RTL freeze" below). Release 1.0 has not been made:
-it needs a `make signoff` with `signoff run --release` from a clean checkout.
-Integration notes for the top are in doc/integration.rst.
+RTL is frozen (section "RTL freeze" below). Integration notes for the top
+are in doc/integration.rst.
 
 ## Targets and results
 
@@ -25,24 +25,25 @@ commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Selection time, worst-case group | at most 19,500 cycles | 17,821 cycles | bench workload, r03, bbb0855 |
-| Setup at SS, 800 MHz, with OCV | slack at least 0 | +7.5 ps closed and recovered, sign-off | r11, 6349356 |
-| Hold at SS, TT and FF | slack at least 0 | +5.0 ps at FF closed and recovered, sign-off | r11, 6349356 |
-| Clock insertion delay at SS | at most 350 ps | 323.5 ps worst gated flop, routed (339.7 ps with derates) | r11, 6349356 |
-| Clock slew at TT | at most 60 ps | 31.2 ps closed and recovered, sign-off | r11, 6349356 |
-| Signal slew | Liberty's 320 ps | 274.3 ps worst at SS, sign-off | r11, 6349356 |
-| Starting utilization | 53% | 53.02% | r01, bbb0855 |
-| Outline | die 55,290 to 55,300 um2, aspect 1.499 to 1.501 | 288.036 x 191.970 um, 55,294.3 um2, 1.5004, sign-off | r11, 6349356 |
-| Scan chains | at most 500 flops | 32 chains of 395 to 396 | r02c, bbb0855 |
-| SLVT share, recovered database | at most 32% | 1.52% of 119,220 cells | r11, 6349356 |
-| RVT share, recovered database | at least 35% | 82.27% | r11, 6349356 |
-| Static IR drop per rail | at most 3% | 1.25% VDD, 1.45% VSS, sign-off, fed at the bump checkerboard | r11, 6349356 |
-| Power on the workload at TT | reported | 59.22 mW closed, 59.17 mW recovered, of which 30.06 mW in the macros, sign-off | r11, 6349356 |
-| Leakage of both databases | reported at TT and SS | closed 1.378 mW at TT, 2.088 mW at SS 100 C; recovered 1.369 and 2.020 mW; macros 1.289 mW of each (typical view) | r11, 6349356 |
-| Placed cells | about 50,000 (estimate) | 101,810 at synthesis, 119,220 routed without taps and fill, corrected | r01, r11 |
-| No timing lost in the recovery | every mode and corner, setup and hold | no scene loses, slack comparison of sign-off's figures | r11, 6349356 |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 95% | sign-off mutants, ee10fb8 |
-| Coverage, lines and branches | 90% each | 98.8% and 96.3% | r03, 2f47669 |
+| Selection time, worst-case group | at most 19,500 cycles | 17,821 cycles, sign-off's bench | r12, e501617 |
+| Setup at SS, 800 MHz, with OCV | slack at least 0 | +7.5 ps closed and recovered, sign-off | r12, e501617 |
+| Hold at SS, TT and FF | slack at least 0 | +5.0 ps at FF closed and recovered, sign-off | r12, e501617 |
+| Clock insertion delay at SS | at most 350 ps | 323.5 ps worst gated flop, routed (339.7 ps with derates) | r12, e501617 |
+| Clock slew at TT | at most 60 ps | 31.2 ps closed and recovered, sign-off | r12, e501617 |
+| Signal slew | Liberty's 320 ps | 274.3 ps worst at SS, sign-off | r12, e501617 |
+| Starting utilization | 53% | 53.02%, floorplan check | r12, e501617 |
+| Outline | die 55,290 to 55,300 um2, aspect 1.499 to 1.501 | 288.036 x 191.970 um, 55,294.3 um2, 1.5004, sign-off | r12, e501617 |
+| Scan chains | at most 500 flops | 32 chains of 395 to 396, flushed in the routed netlist | r12, e501617 |
+| SLVT share, recovered database | at most 32% | 1.52% of 119,220 cells | r12, e501617 |
+| RVT share, recovered database | at least 35% | 82.27% | r12, e501617 |
+| Static IR drop per rail | at most 3% | 1.25% VDD, 1.45% VSS, sign-off, fed at the bump checkerboard | r12, e501617 |
+| Power on the workload at TT | reported | 59.22 mW closed, 59.17 mW recovered, of which 30.06 mW in the macros, sign-off | r12, e501617 |
+| Leakage of both databases | reported at TT and SS | closed 1.378 mW at TT, 2.088 mW at SS 100 C; recovered 1.369 and 2.020 mW; macros 1.289 mW of each (typical view) | r12, e501617 |
+| Placed cells | about 50,000 (estimate) | 101,810 at synthesis, 119,220 routed without taps and fill | r12, e501617 |
+| No timing lost in the recovery | every mode and corner, setup and hold | no scene loses, slack comparison of sign-off's figures | r12, e501617 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 95%, sign-off | r12, e501617 |
+| Coverage, lines and branches | 90% each | 98.8% and 96.3%, sign-off | r12, e501617 |
+| Hand-off views against the database | within 2 ps | every arc within 0.001 ps at SS, TT and FF, `make views-check` | r12, e501617 |
 
 The SRAM Liberty is typical only, so every figure that rests on it is an
 estimate.
@@ -64,7 +65,8 @@ The test command is
 which runs the reference model's self-test, sign-off's lock, design, bench,
 coverage and mutant checks, the four-state reset check, the flow to the placed
 database, the floorplan check and sign-off's early run of both levels on the placed
-database. It takes about 27 minutes on 8 threads. Other targets:
+database. It took 23.5 minutes at `THREADS=4` on a clean clone of commit
+e501617 (runs/r12_release.rst, section 5). Other targets:
 
 | Target | Result |
 |---|---|
@@ -75,7 +77,7 @@ database. It takes about 27 minutes on 8 threads. Other targets:
 | `make signoff` | both databases to GDS, `signoff run` on both levels and every own check, with a summary in build/signoff/summary.txt (several hours from an empty build) |
 | `make insertion-delay`, `scan-shift`, `vt-mix`, `leakage` | the project's own checks on a database (`INSERTION_CORNER=tt` or `ff` reports the tree at that corner) |
 | `make slack-compare` | sign-off's worst slack of both levels, mode by mode and corner by corner, from their reports |
-| `make views`, `views-check` | the hand-off views of the recovered database in build/views (GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF, SDC of each mode) and their own check |
+| `make views`, `views-check` | the hand-off views of the recovered database in build/views (GDS, LEF, a timing model and an early model for hold at each of SS, TT and FF, both netlists, SPEF, SDC of each mode) and their own check (doc/integration.rst, sections 1 and 10) |
 | `make rc-correlation` | global-route and placement estimates with flow/rc.tcl against the routed extraction, by net class and layer |
 | `make floorplan-check`, `utilization` | the floorplan and scan targets, the Vt split |
 | `make xreset` | the four-state reset check in Icarus |
@@ -112,11 +114,9 @@ report, a review or a failing test. Coverage is part of CI from here on.
 
 ## Open items and known weaknesses
 
-Sign-off showed no miss on either level in run r11, and signoff/pending is
-empty. Beyond that:
+Sign-off showed no miss on either level in the release run r12, and
+signoff/pending is empty. Beyond that:
 
-* Release 1.0 is not made: `make signoff THREADS=8 SIGNOFF_FLAGS="--release
-  --record"` from a clean checkout with an empty build is still to run.
 * Global route stops on GRT-0228 (an edge usage of 65535, an underflow of
   this OpenROAD release) in its incremental update after repair. The stage
   then routes again from scratch and repairs once more outside the
@@ -132,9 +132,20 @@ empty. Beyond that:
 * The recovery leaves clock sinks at their Vt, since a swapped flop moves the
   clock arrivals and the port budgets' reference pin; recovered leakage at
   SS is 2.020 mW against 1.894 mW in run r10, which swapped them.
-* The mean clock arrival that sign-off counts the port budgets from lies 6 to
-  8 ps under the register mean of the project's insertion delay report; not
-  traced (doc/integration.rst, section 4).
+* The mean clock arrival that the port budgets count from is the midway
+  between early and late latency with the derates, clock gates and macros
+  left out, and lies 4.4 to 8.1 ps under the latest nominal register mean
+  (doc/integration.rst, section 4). A top must balance the block to the
+  former.
+* The timing models' tables are exact only at the func load of 10 fF: away
+  from it they keep the slope that `write_timing_model` gives, without the
+  wire's resistance, and the early model keeps the latest path's
+  transitions (doc/integration.rst, section 1).
+* Timing of the block inside a top, with the views or flat, was not run.
+  Hold at FF has 5.0 ps of margin inside the block.
+* The abstract obstructs M1 to M9 over the whole die, pins included
+  (`write_abstract_lef -bloat_occupied_layers`), so the top's router must
+  reach each pin from outside the die edge.
 * The DRC deck runs on 116 of the die's 580 windows.
 * The IR drop assumes supply bumps of 16 um in a checkerboard, 24 um apart
   along rows 48 um apart (signoff/lochsa_sus.toml). Chip integration must
