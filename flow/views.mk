@@ -64,7 +64,7 @@ $(VIEWS_SPEFS): $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_SPEF)
 # ------------------------------------------------------------------------------
 
 $(VIEWS_SDCS): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_sdc.tcl \
-                                         constraints/$(DESIGN)_%.sdc
+                                         constraints/$(DESIGN)_%.sdc $(TIMING_LIBS)
 	$(call views_session,sdc_$*,VIEW_MODE=$*,flow/views_sdc.tcl)
 
 # ------------------------------------------------------------------------------
@@ -72,12 +72,16 @@ $(VIEWS_SDCS): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_sd
 # ------------------------------------------------------------------------------
 
 # Runs on the views as they stand, so that a missing file fails instead of
-# being built. The arcs are compared one corner a session; every corner runs
-# even after a failure.
+# being built. The arcs are compared one corner a session, and the hand-off
+# SDC's reference pin against the mean clock arrival one mode and corner a
+# session; every corner, mode and check runs even after a failure.
 views-check:
 	@status=0; \
 	for corner in $(VIEWS_CORNERS); do \
 	    echo "views-check at $$corner"; \
 	    VIEW_CORNER=$$corner $(VIEWS_OPENROAD) checks/views.tcl || status=1; \
+	    for mode in $(VIEWS_MODES); do \
+	        VIEW_CORNER=$$corner VIEW_MODE=$$mode $(VIEWS_OPENROAD) checks/views_reference.tcl || status=1; \
+	    done; \
 	done; \
 	exit $$status

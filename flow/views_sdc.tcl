@@ -17,7 +17,14 @@ set corners {ss tt ff}
 # ------------------------------------------------------------------------------
 
 # All three corners are loaded, so that the port delays refer to the register
-# nearest the mean clock arrival at every corner
+# nearest the mean clock arrival at every corner.
+#
+# The clock gates' arcs are read from the run-time copies without their when
+# condition (Makefile, timing-libs), as sign-off reads them. With the kit's
+# view, OpenSTA passes no clock through a gate whose test enable the shift
+# mode holds at 1, so the mean clock arrival of that mode would leave out
+# every gated register and the shift constraints would refer to the wrong
+# register.
 set libraries [dict create \
     ss $::env(SS_LIBS) \
     tt [string map {_SS_ _TT_} $::env(SS_LIBS)] \
@@ -25,6 +32,12 @@ set libraries [dict create \
 define_corners {*}$corners
 foreach corner $corners {
     foreach file [dict get $libraries $corner] {
+        if {[string match *_SEQ_* [file tail $file]]} {
+            set file $::env(TIMING_LIB_DIR)/[file rootname [file tail $file]].lib
+            if {![file exists $file]} {
+                error "no copy of the sequential library: $file"
+            }
+        }
         read_liberty -corner $corner $file
     }
     read_liberty -corner $corner $::env(MACRO_LIB)
