@@ -15,7 +15,9 @@ adds and removes no cell. Ports and their protocol are given in
 ``doc/interface.rst``, function and budgets in ``doc/spec.rst``.
 
 Figures in this document come from run r12, release 1.0 (commit e501617,
-``runs/r12_release.rst``), unless a row says otherwise. The SRAM Liberty is typical only, so every figure that
+``runs/r12_release.rst``), unless a row says otherwise. The hand-off SDC
+files and their check come from commit 11dbaf3 on that run's database
+(section 10). The SRAM Liberty is typical only, so every figure that
 rests on it is an estimate.
 
 1 Views
@@ -180,6 +182,16 @@ inputs are inside the block's worst setup and hold slack of 7.5 ps at SS and
 5.0 ps at FF. Port registers lie within 40.9 ps of the mean clock arrival at
 SS (limit 62.5 ps). In the shift mode (10 ns) every port has 4.0 ns.
 
+Sign-off places each port delay against the register whose clock arrival
+is nearest the mean at the corner being timed, so its reference register
+changes with the corner. The hand-off SDC of both modes names one register
+for every corner, ``u_rsqrt.mantissa_q[14]$_DFFE_PP_/CLK``. Its clock
+arrival, taken midway between early and late with the derates as the mean
+is, lies 0.043 ps above that mean at SS, 0.033 ps above it at TT and 0.043 ps
+below it at FF (``make views-check``, section 10).
+A top that reads the hand-off SDC therefore times the ports as sign-off did,
+to within these figures.
+
 6 Reset
 =======
 
@@ -263,3 +275,19 @@ earliest path, each at the func load of 10 fF. Every arc agreed within
 0.001 ps at each corner in run r12. The check was seen failing on an FF
 model that carried SS delays (by 276.5 ps) and on an early model equal to
 the model (by 104.9 ps).
+
+In one session for each mode and corner, with sign-off's constraints of that
+mode and the sequential libraries as sign-off reads them, it also requires
+every port delay of the mode's hand-off SDC to name one reference pin, whose
+clock arrival, midway between early and late with the derates, lies within
+2 ps of the mean clock arrival that the port budgets count from. The
+shift-mode SDC built at the release commit e501617 failed it, with
+``u_select.best_metric_q[36]$_DFFE_PP_/CLK`` 6.931 ps under the mean at SS,
+5.192 ps at TT and 4.329 ps at FF: it had been written with the kit's
+sequential libraries, through whose clock gates OpenSTA passes no clock
+while the shift mode holds the test enable at 1, so its mean left out the
+9,064 gated registers. The SDC is now written with the run-time copies that
+sign-off's reading matches, and both modes pass (``runs/r12_release.rst``,
+section 7). The check also failed on a func SDC whose every port delay named
+``u_loader.u_config.g_weights[5].group_q[32]$_DFF_P_/CLK`` (2.871 ps under the
+mean at SS), and on one in which a single port delay named it.

@@ -158,5 +158,58 @@ library lochsa_sus_ff with cell lochsa_sus``).
 
 * Timing of the block inside a top, with the views or flat, was not run.
 * The DRC deck ran on 116 of the die's 580 windows, as sign-off chooses.
+* ``make signoff`` was not run again in full at commit 11dbaf3, whose change
+  rebuilds only the hand-off SDC files (section 7).
 * The release made no new record: ``runs/signoff.csv`` holds run r11's
   figures, which this run's equal.
+
+7 Hand-off constraints after the release
+========================================
+
+A check added after the release (``checks/views_reference.tcl``, part of
+``make views-check``) requires every port delay of each mode's hand-off SDC
+to name one reference pin whose clock arrival, midway between early and late
+with the derates, lies within 2 ps of the mean clock arrival that the port
+budgets count from, in one session for each mode and corner. On the views of
+this run the func SDC passed, and the shift SDC failed at every corner:
+
+.. code-block:: text
+
+    Mode   Reference pin                                 Early      Late    Midway      Mean      Diff
+    func   u_rsqrt.mantissa_q[14]$_DFFE_PP_/CLK        248.941   290.002   269.471   269.429     0.043
+    shift  u_select.best_metric_q[36]$_DFFE_PP_/CLK    242.635   282.360   262.497   269.429    -6.931
+    VIEWS REFERENCE FAIL: the shift reference pin lies 6.931 ps from the mean clock arrival at SS, more than 2.0 ps
+    (TT -5.192 ps, FF -4.329 ps)
+
+``flow/views_sdc.tcl`` had read the kit's sequential libraries. OpenSTA
+passes no clock through those clock gates while the test enable is held at
+1, as the shift mode holds it, so the mean clock arrival of that session
+left out the 9,064 gated registers. Commit 11dbaf3 writes the SDC with the
+run-time copies that sign-off's reading matches. ``make -j3 views`` and
+``make views-check`` at that commit, in the release clone on the release
+database, rebuilt the two SDC files and nothing else; the shift SDC now
+names ``u_rsqrt.mantissa_q[14]$_DFFE_PP_/CLK`` as the func SDC does, and is
+otherwise equal to the one of this run. Every check passed at each corner:
+
+.. code-block:: text
+
+    views sdc_func
+    views sdc_shift
+    VIEWS CHECK PASS: ports of LEF, 6 Liberty and 2 netlists match the RTL, LEF 288.036 x 191.97 um, SS arcs within 0.001 ps
+    VIEWS REFERENCE PASS: the func reference pin lies within 0.043 ps of the mean clock arrival at SS
+    VIEWS REFERENCE PASS: the shift reference pin lies within 0.043 ps of the mean clock arrival at SS
+    VIEWS CHECK PASS: ports of LEF, 6 Liberty and 2 netlists match the RTL, LEF 288.036 x 191.97 um, TT arcs within 0.001 ps
+    VIEWS REFERENCE PASS: the func reference pin lies within 0.033 ps of the mean clock arrival at TT
+    VIEWS REFERENCE PASS: the shift reference pin lies within 0.033 ps of the mean clock arrival at TT
+    VIEWS CHECK PASS: ports of LEF, 6 Liberty and 2 netlists match the RTL, LEF 288.036 x 191.97 um, FF arcs within 0.001 ps
+    VIEWS REFERENCE PASS: the func reference pin lies within 0.043 ps of the mean clock arrival at FF
+    VIEWS REFERENCE PASS: the shift reference pin lies within 0.043 ps of the mean clock arrival at FF
+    exit 0 after 724 s
+
+The new check was also seen failing on a func SDC whose every port delay
+named ``u_loader.u_config.g_weights[5].group_q[32]$_DFF_P_/CLK`` (-2.871 ps
+at SS) and on one in which a single port delay named it (two reference
+pins). Sign-off's own reading of the shift mode places its port delays per
+corner and is not affected; the databases, sign-off's figures and the other
+views of this run stand. The release's shift SDC is the one built at commit
+11dbaf3.

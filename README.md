@@ -15,7 +15,14 @@ runs/r12_release.rst) gave SIGNOFF PASS on the closed database
 (`lochsa_sus_recovered`), and every own check passed, the slack comparison
 and the check of the hand-off views included. signoff/pending is empty. The
 RTL is frozen (section "RTL freeze" below). Integration notes for the top
-are in doc/integration.rst.
+are in doc/integration.rst. One view of that run was wrong: its shift-mode
+SDC referred the port delays to a register 6.9 ps under the mean clock
+arrival at SS. Commit 11dbaf3 corrects the script that writes it and adds
+the check that found it; at that commit `make views` and `make views-check`
+on the release database rebuilt the two SDC files alone and passed
+(runs/r12_release.rst, section 7). The hand-off views of release 1.0 are
+those of commit 11dbaf3 on the databases of commit e501617; a full `make
+signoff` at 11dbaf3 was not run.
 
 ## Targets and results
 
@@ -43,7 +50,7 @@ commit.
 | No timing lost in the recovery | every mode and corner, setup and hold | no scene loses, slack comparison of sign-off's figures | r12, e501617 |
 | Mutants caught, all and control | 85% and 70% | 93.3% and 95%, sign-off | r12, e501617 |
 | Coverage, lines and branches | 90% each | 98.8% and 96.3%, sign-off | r12, e501617 |
-| Hand-off views against the database | within 2 ps | every arc within 0.001 ps at SS, TT and FF, `make views-check` | r12, e501617 |
+| Hand-off views against the database | within 2 ps | every arc within 0.001 ps, both modes' SDC reference pin within 0.043 ps of the mean clock arrival, at SS, TT and FF, `make views-check` | r12 views at 11dbaf3 |
 
 The SRAM Liberty is typical only, so every figure that rests on it is an
 estimate.
