@@ -4,21 +4,13 @@
 
 suppress_message STA 1212
 
-set design    lochsa_sus
-set views     [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views"}]
-set database  [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "build/lochsa_sus/7_recovered.odb"}]
-set spef      [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "[file rootname $database].spef"}]
-set corners   {ss tt ff}
+source flow/views_common.tcl
 set tolerance 2.0
 
 # The arcs are compared at one corner a session, the corner of VIEW_CORNER,
 # because a session with several corners loaded mixes their delays, which is
 # the fault this comparison is there to find
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
-set libraries [dict create \
-    ss $::env(SS_LIBS) \
-    tt [string map {_SS_ _TT_} $::env(SS_LIBS)] \
-    ff $::env(FF_LIBS)]
 if {$corner ni $corners} {
     puts "VIEWS CHECK FAIL: unknown corner '$corner'"
     exit 1
@@ -344,10 +336,9 @@ try {
     # Database at the corner
     # --------------------------------------------------------------------------
 
-    foreach file [dict get $libraries $corner] {
+    foreach file [view_libraries $corner] {
         read_liberty $file
     }
-    read_liberty $::env(MACRO_LIB)
     read_db $database
     read_spef $spef
 

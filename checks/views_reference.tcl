@@ -12,19 +12,11 @@
 
 suppress_message STA 1212
 
-set design    lochsa_sus
-set views     [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views"}]
-set database  [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "build/lochsa_sus/7_recovered.odb"}]
-set spef      [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "[file rootname $database].spef"}]
-set corners   {ss tt ff}
+source flow/views_common.tcl
 set tolerance 2.0
 
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
 set mode   [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
-set libraries [dict create \
-    ss $::env(SS_LIBS) \
-    tt [string map {_SS_ _TT_} $::env(SS_LIBS)] \
-    ff $::env(FF_LIBS)]
 if {$corner ni $corners || $mode ni {func shift}} {
     puts "VIEWS REFERENCE FAIL: unknown corner '$corner' or mode '$mode'"
     exit 1
@@ -70,16 +62,9 @@ try {
 
     # The clock gates' arcs come from the run-time copies that sign-off's
     # reading matches (Makefile, timing-libs)
-    foreach file [dict get $libraries $corner] {
-        if {[string match *_SEQ_* [file tail $file]]} {
-            set file $::env(TIMING_LIB_DIR)/[file rootname [file tail $file]].lib
-            if {![file exists $file]} {
-                error "no copy of the sequential library: $file"
-            }
-        }
+    foreach file [view_libraries $corner copies] {
         read_liberty $file
     }
-    read_liberty $::env(MACRO_LIB)
     read_db $database
     read_spef $spef
 

@@ -42,7 +42,7 @@ $(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/views.tcl flow/settings.mk flow/settings_rou
 # ------------------------------------------------------------------------------
 
 $(VIEWS_LIBERTY): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_model.tcl \
-                                            constraints/$(DESIGN)_func.sdc
+                                            flow/views_common.tcl constraints/$(DESIGN)_func.sdc
 	$(call views_session,model_$*,VIEW_CORNER=$*,flow/views_model.tcl)
 
 # The early model for hold is written in the same session
@@ -64,7 +64,7 @@ $(VIEWS_SPEFS): $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_SPEF)
 # ------------------------------------------------------------------------------
 
 $(VIEWS_SDCS): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_sdc.tcl \
-                                         constraints/$(DESIGN)_%.sdc $(TIMING_LIBS)
+                                         flow/views_common.tcl constraints/$(DESIGN)_%.sdc $(TIMING_LIBS)
 	$(call views_session,sdc_$*,VIEW_MODE=$*,flow/views_sdc.tcl)
 
 # ------------------------------------------------------------------------------

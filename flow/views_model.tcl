@@ -4,6 +4,7 @@
 
 suppress_message STA 1212
 
+source flow/views_common.tcl
 set corner $::env(VIEW_CORNER)
 set work   $::env(VIEWS)/work
 file mkdir $work
@@ -14,14 +15,9 @@ file mkdir $work
 
 # A session loads one corner, because with several corners loaded
 # write_timing_model gives the fast model the slow clock-to-output delays
-set libraries [dict create \
-    ss $::env(SS_LIBS) \
-    tt [string map {_SS_ _TT_} $::env(SS_LIBS)] \
-    ff $::env(FF_LIBS)]
-foreach file [dict get $libraries $corner] {
+foreach file [view_libraries $corner] {
     read_liberty $file
 }
-read_liberty $::env(MACRO_LIB)
 
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)

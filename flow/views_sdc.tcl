@@ -10,7 +10,7 @@ suppress_message STA 1111
 
 set mode    $::env(VIEW_MODE)
 set source  constraints/$::env(DESIGN)_$mode.sdc
-set corners {ss tt ff}
+source flow/views_common.tcl
 
 # ------------------------------------------------------------------------------
 # Libraries, database and extraction
@@ -25,22 +25,11 @@ set corners {ss tt ff}
 # mode holds at 1, so the mean clock arrival of that mode would leave out
 # every gated register and the shift constraints would refer to the wrong
 # register.
-set libraries [dict create \
-    ss $::env(SS_LIBS) \
-    tt [string map {_SS_ _TT_} $::env(SS_LIBS)] \
-    ff $::env(FF_LIBS)]
 define_corners {*}$corners
 foreach corner $corners {
-    foreach file [dict get $libraries $corner] {
-        if {[string match *_SEQ_* [file tail $file]]} {
-            set file $::env(TIMING_LIB_DIR)/[file rootname [file tail $file]].lib
-            if {![file exists $file]} {
-                error "no copy of the sequential library: $file"
-            }
-        }
+    foreach file [view_libraries $corner copies] {
         read_liberty -corner $corner $file
     }
-    read_liberty -corner $corner $::env(MACRO_LIB)
 }
 
 read_db $::env(VIEWS_DB)
