@@ -213,3 +213,10 @@ pins). Sign-off's own reading of the shift mode places its port delays per
 corner and is not affected; the databases, sign-off's figures and the other
 views of this run stand. The release's shift SDC is the one built at commit
 11dbaf3.
+
+Commit ee9f99f moves the library lists and settings that the view scripts
+and their checks shared into ``flow/views_common.tcl``. At that commit, in
+the same clone, ``make -j3 views`` rebuilt the six timing models and both
+SDC files, each equal byte for byte to the file before it (``cmp``), and
+``make views-check`` passed every check again at each corner and mode, in
+789 s for both steps.

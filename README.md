@@ -21,8 +21,9 @@ arrival at SS. Commit 11dbaf3 corrects the script that writes it and adds
 the check that found it; at that commit `make views` and `make views-check`
 on the release database rebuilt the two SDC files alone and passed
 (runs/r12_release.rst, section 7). The hand-off views of release 1.0 are
-those of commit 11dbaf3 on the databases of commit e501617; a full `make
-signoff` at 11dbaf3 was not run.
+those of commit 11dbaf3 on the databases of commit e501617, and commit
+ee9f99f rebuilds them byte for byte; a full `make signoff` at either commit
+was not run.
 
 ## Targets and results
 
