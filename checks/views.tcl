@@ -183,14 +183,6 @@ try {
         error "$stem.lef: supply pins {$supplies}, not VDD and VSS on M9"
     }
 
-    set obstructions [string range $abstract [string first "\n  OBS\n" $abstract] end]
-    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-        if {![regexp "LAYER $layer ;\\s+RECT\\s+0\\.0+ 0\\.0+ (\\S+) (\\S+) ;" $obstructions -> x2 y2]
-            || $x2 != $lef_width || $y2 != $lef_height} {
-            error "$stem.lef: no obstruction over the whole of $layer"
-        }
-    }
-
     puts "LEF: $lef_width x $lef_height um, pins by edge and layer:"
     foreach key [lsort [dict keys $pin_edges]] {
         set groups {}

@@ -33,7 +33,8 @@ File                             Content
 ``lochsa_sus.gds``               Layout, streamed with the platform's layer map.
                                  The SRAM cells are empty (abstract view only)
 ``lochsa_sus.lef``               Abstract: die outline, port pins, VDD and VSS on
-                                 M9, one obstruction over the die on M1 to M9
+                                 M9, obstructions over the die on M1 to M9 with a
+                                 clearance round each pin on its own layer
 ``lochsa_sus_ss.lib``            Timing model, SS (0.63 V, 100 C)
 ``lochsa_sus_tt.lib``            Timing model, TT (0.70 V, 25 C)
 ``lochsa_sus_ff.lib``            Timing model, FF (0.77 V, 0 C)
@@ -97,10 +98,27 @@ South    M5     3      ``clk``, ``rst_n``, ``scan_enable``, within 12 um
 =======  =====  =====  ==============================================
 
 West and east pins are spread evenly over the height of the logic band,
-from 2.16 to 105.81 um above the south edge of the die. The block routes signals
-on M1 to M7 and uses M8 and M9 for power, so the top must not route over it
-on any layer. The abstract obstructs M1 to M9 over the whole die, pins
-included, and the top's router must reach each pin from outside the die edge.
+from 2.16 to 105.81 um above the south edge of the die. Each pin is 0.096 um
+deep and as wide as its layer's minimum width.
+
+The block routes signals on M1 to M7 and uses M8 and M9 for power, so the
+top must not route over it on any layer. The abstract obstructs M1 to M9
+over the whole die except a clearance round each pin shape on the pin's
+own layer. The clearance is the widest spacing in the layer's rules, because
+a router takes an obstruction for wide metal. The following table gives it.
+
+=========  ==========  ================================================
+Layer      Clearance   Pins
+=========  ==========  ================================================
+M4, M6     0.072 um    West and east signal pins
+M5         0.072 um    South signal pins
+M9         1.000 um    VDD and VSS straps
+=========  ==========  ================================================
+
+Each signal pin therefore has a clear lane on its own layer from the die
+edge, as wide as the pin plus the clearance on each side, and the top's
+router reaches it from outside the die. The supply straps are reached
+through V9 from above. No other part of M1 to M9 inside the die is open.
 
 3 Power
 =======
