@@ -72,11 +72,16 @@ $(VIEWS_SDCS): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_sd
 # ------------------------------------------------------------------------------
 
 # Runs on the views as they stand, so that a missing file fails instead of
-# being built. The arcs are compared one corner a session, and the hand-off
-# SDC's reference pin against the mean clock arrival one mode and corner a
-# session; every corner, mode and check runs even after a failure.
+# being built. The abstract's pins must be clear of its obstructions, each
+# edge pin with a lane to the die edge. The arcs are compared one corner a
+# session, and the hand-off SDC's reference pin against the mean clock
+# arrival one mode and corner a session. Last, a trial top is routed and
+# timed with the views. Every corner, mode and check runs even after a
+# failure.
 views-check:
 	@status=0; \
+	echo "views-check of the abstract"; \
+	python3 checks/views_abstract.py $(VIEWS)/$(DESIGN).lef $(TECH_LEF) || status=1; \
 	for corner in $(VIEWS_CORNERS); do \
 	    echo "views-check at $$corner"; \
 	    VIEW_CORNER=$$corner $(VIEWS_OPENROAD) checks/views.tcl || status=1; \
@@ -84,4 +89,42 @@ views-check:
 	        VIEW_CORNER=$$corner VIEW_MODE=$$mode $(VIEWS_OPENROAD) checks/views_reference.tcl || status=1; \
 	    done; \
 	done; \
+	$(MAKE) --no-print-directory views-top || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Trial top
+# ------------------------------------------------------------------------------
+
+VIEWS_TOP     ?= build/views_top
+VIEWS_TOP_LEF ?= $(VIEWS)/$(DESIGN).lef
+
+# Mean clock arrival at the block's registers, which the port budgets count
+# from (doc/integration.rst, section 4)
+VIEWS_TOP_MEAN_PS = ss 269.4 tt 205.8 ff 170.6
+
+export VIEWS_TOP VIEWS_TOP_LEF VIEWS_TOP_MEAN_PS
+
+.PHONY: views-top
+
+# A fixture of the view check, built from the views as they stand, so that a
+# missing view fails instead of being built. The route session stops the
+# target on a failure; the corners' timing sessions and the verdict all run.
+views-top:
+	@mkdir -p $(VIEWS_TOP)/logs
+	@rm -f $(VIEWS_TOP)/logs/times.txt $(VIEWS_TOP)/route.txt $(VIEWS_TOP)/timing_*.txt
+	@echo "views-top route"
+	@start=$$(date +%s); \
+	$(VIEWS_OPENROAD) checks/views_top.tcl > $(VIEWS_TOP)/logs/route.log 2>&1; status=$$?; \
+	echo "route $$(( $$(date +%s) - start )) s" >> $(VIEWS_TOP)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(VIEWS_TOP)/logs/route.log; exit 1; fi
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	    echo "views-top timing at $$corner"; \
+	    start=$$(date +%s); \
+	    VIEW_CORNER=$$corner $(VIEWS_OPENROAD) checks/views_top_timing.tcl > $(VIEWS_TOP)/logs/timing_$$corner.log 2>&1 \
+	        || { status=1; tail -n 1 $(VIEWS_TOP)/logs/timing_$$corner.log; }; \
+	    echo "timing_$$corner $$(( $$(date +%s) - start )) s" >> $(VIEWS_TOP)/logs/times.txt; \
+	done; \
+	$(VIEWS_OPENROAD) checks/views_top_summary.tcl | tee $(VIEWS_TOP)/summary.txt; \
+	grep -q '^VIEWS TOP PASS' $(VIEWS_TOP)/summary.txt && exit $$status || exit 1
