@@ -48,13 +48,21 @@ $(STAMPS)/%.sum: FORCE
 
 FORCE:
 
-# Run one OpenROAD stage script with its log and run time
+# Content digest of the database that a stage wrote, its .odb where the
+# target is a GDS, whose header holds the time it was written
+define stage_digest
+	@echo "$(1) $$(sha256sum < $(patsubst %.gds,%.odb,$@) | cut -c1-64) $(notdir $(patsubst %.gds,%.odb,$@))" \
+	    > $(LOGS)/$(1).sha256
+endef
+
+# Run one OpenROAD stage script with its log, run time and digest
 define openroad_stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "$(1)"
 	@start=$$(date +%s); \
 	$(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+	$(call stage_digest,$(1))
 endef
 
 $(STAMPS)/synth.sum: $(RTL_FILES) flow/synth.tcl flow/settings.mk
@@ -64,6 +72,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.sum
 	@start=$$(date +%s); \
 	yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -n 30 $(LOGS)/synth.log; exit 1; }; \
 	echo "synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+	$(call stage_digest,synth)
 
 $(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/settings.mk
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
@@ -115,6 +124,28 @@ $(RESULTS)/5_4_eco_vt.odb: $(STAMPS)/eco_vt.sum
 $(STAMPS)/final.sum: $(RESULTS)/5_4_eco_vt.odb flow/final.tcl flow/load.tcl flow/settings_route.mk
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
 	$(call openroad_stage,final)
+
+# Stage digests in flow order. With DIGESTS naming the digests of another
+# run, the first stage whose database differs is named, and the later ones
+# follow from it.
+STAGES  = synth floorplan pins pdn global_place scan place cts global_route detail_route \
+          eco eco_vt final recover
+DIGESTS ?=
+
+.PHONY: digests
+digests:
+	@for stage in $(STAGES); do \
+	    test -s $(LOGS)/$$stage.sha256 || { echo "digests: no digest of stage $$stage in $(LOGS)" >&2; exit 1; }; \
+	    cat $(LOGS)/$$stage.sha256; \
+	done > $(LOGS)/digests.txt
+	@cat $(LOGS)/digests.txt
+	@if [ -n "$(DIGESTS)" ]; then \
+	    awk '/^#/ { next } NR == FNR { reference[$$1] = $$2; next } \
+	         !($$1 in reference) { print "digests: stage " $$1 " is missing from $(DIGESTS)"; exit 1 } \
+	         reference[$$1] != $$2 { print "digests: first stage that differs from $(DIGESTS): " $$1; exit 1 } \
+	         { equal++ } END { if (equal == $(words $(STAGES))) print "digests: all " equal " stages equal $(DIGESTS)" }' \
+	        $(DIGESTS) $(LOGS)/digests.txt; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -293,7 +324,7 @@ SIGNOFF_FLAGS  ?=
 SIGNOFF_LEVELS = $(DESIGN) $(DESIGN)_recovered
 SIGNOFF_CHECKS = utilization floorplan-check xreset insertion-delay scan-shift \
                  vt-mix-closed vt-mix-recovered leakage-closed leakage-recovered slack-compare \
-                 views
+                 views digests
 
 .PHONY: signoff $(addprefix signoff-own-,$(SIGNOFF_CHECKS))
 
@@ -308,6 +339,7 @@ signoff-own-leakage-closed:   ; $(MAKE) --no-print-directory leakage DB=$(CLOSED
 signoff-own-leakage-recovered:; $(MAKE) --no-print-directory leakage DB=$(RECOVERED)
 signoff-own-slack-compare:    ; $(MAKE) --no-print-directory slack-compare
 signoff-own-views:            ; $(MAKE) --no-print-directory -j3 views && $(MAKE) --no-print-directory views-check
+signoff-own-digests:          ; $(MAKE) --no-print-directory digests
 
 signoff:
 	$(MAKE) --no-print-directory final
