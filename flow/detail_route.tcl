@@ -13,6 +13,32 @@ set reports $::env(RESULTS)/reports
 # Route
 # ------------------------------------------------------------------------------
 
+# The deck keeps V1 cuts 23 nm apart corner to corner, the technology LEF
+# only 18 nm. Cells carry their own V1 cuts off the routing grid, where a
+# routed cut can come closer than 23 nm (V1.S.2), so every cell V1 cut gets
+# an obstruction 5 nm wider on each side. The database keeps them for the
+# ECO's routing.
+set tech      [[ord::get_db] getTech]
+set cut_layer [$tech findLayer V1]
+set margin    [expr {round(0.005 * [$tech getDbUnitsPerMicron])}]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set cuts [$master getObstructions]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                lappend cuts {*}[$mpin getGeometry]
+            }
+        }
+        foreach box $cuts {
+            if {[$box getTechLayer] eq $cut_layer} {
+                odb::dbBox_create $master $cut_layer \
+                    [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+            }
+        }
+    }
+}
+
 detailed_route \
     -output_drc $reports/5_2_route_drc.rpt \
     -droute_end_iter $::env(DRT_END_ITERATION) \
