@@ -14,10 +14,8 @@ routed, timing-closed database after a threshold-voltage swap that moves,
 adds and removes no cell. Ports and their protocol are given in
 ``doc/interface.rst``, function and budgets in ``doc/spec.rst``.
 
-Figures in this document come from run r12, release 1.0 (commit e501617,
-``runs/r12_release.rst``), unless a row says otherwise. The hand-off SDC
-files and their check come from commit 11dbaf3 on that run's database
-(section 10). The SRAM Liberty is typical only, so every figure that
+Figures in this document come from run r13, release 1.0.1 (commit 09a9eb9,
+``runs/r13_release.rst``), unless a row says otherwise. The SRAM Liberty is typical only, so every figure that
 rests on it is an estimate.
 
 1 Views
@@ -68,8 +66,8 @@ the latest path, in the early model to the earliest. The top reads the pair
 of each corner as its late and early library, for example in OpenSTA
 ``read_liberty -max lochsa_sus_ff.lib`` and ``read_liberty -min
 lochsa_sus_ff_early.lib``. A top that reads the model alone for hold sees an
-output change later than it can: by up to 104.9 ps at FF, 142.8 ps at TT
-and 214.9 ps at SS, each at ``s_axis_tready``, which several registers
+output change later than it can: by up to 104.4 ps at FF, 142.0 ps at TT
+and 213.5 ps at SS, each at ``s_axis_tready``, which several registers
 reach. Away from 10 fF the
 tables keep the slope that ``write_timing_model`` gives, without the wire's
 resistance, and the transitions are those of the latest path. The moves of
@@ -157,12 +155,12 @@ recovered database at each corner, with the extraction and without derates.
 =========  ==============  ============  ============  ============
 Corner     Pins            Earliest, ps  Mean, ps      Latest, ps
 =========  ==============  ============  ============  ============
-SS         registers         247.1         277.5         323.5
-SS         macros            280.4         288.7         298.9
-TT         registers         187.6         211.6         251.6
-TT         macros            212.7         220.4         229.2
-FF         registers         154.6         175.0         211.9
-FF         macros            175.2         182.6         190.6
+SS         registers         247.3         277.6         323.7
+SS         macros            280.4         288.5         298.8
+TT         registers         187.7         211.6         251.7
+TT         macros            212.6         220.3         229.2
+FF         registers         154.7         175.1         212.2
+FF         macros            175.2         182.5         190.6
 =========  ==============  ============  ============  ============
 
 The figures come from ``make insertion-delay`` with ``INSERTION_CORNER`` set,
@@ -171,8 +169,8 @@ register and 10 macro clock pins. The port budgets count from another mean,
 the one that the constraints' clock arrival procedures compute and sign-off
 reads: at each register clock pin, clock gates and macros left out, midway
 between the early and the late latency, both with the constraints' derates
-(0.95 early, 1.05 late). The same report prints it: 269.4 ps at SS,
-205.8 ps at TT and 170.6 ps at FF, which lies 8.1, 5.8 and 4.4 ps under the
+(0.95 early, 1.05 late). The same report prints it: 269.5 ps at SS,
+205.9 ps at TT and 170.6 ps at FF, which lies 8.1, 5.7 and 4.5 ps under the
 latest nominal mean of the table. A top that balances this block to its
 neighbours against that mean meets the budgets as signed off.
 
@@ -194,19 +192,19 @@ others          625 ps        625 ps
 
 Inputs are driven by BUFx4_ASAP7_75t_R and ``clk`` by BUFx8_ASAP7_75t_R, and
 outputs see 10 fF. Sign-off meets these budgets with the rest of the block:
-the worst output setup slack is 205.8 ps at SS (``m_axis_tvalid``), the
-worst output hold slack 53.7 ps at FF (``scan_out[14]``), and paths from
-inputs are inside the block's worst setup and hold slack of 7.5 ps at SS and
-5.0 ps at FF. Port registers lie within 40.9 ps of the mean clock arrival at
+the worst output setup slack is 204.9 ps at SS (``m_axis_tvalid``), the
+worst output hold slack 54.4 ps at FF (``scan_out[14]``), and paths from
+inputs are inside the block's worst setup and hold slack of 5.5 ps at SS and
+5.1 ps at FF. Port registers lie within 40.6 ps of the mean clock arrival at
 SS (limit 62.5 ps). In the shift mode (10 ns) every port has 4.0 ns.
 
 Sign-off places each port delay against the register whose clock arrival
 is nearest the mean at the corner being timed, so its reference register
 changes with the corner. The hand-off SDC of both modes names one register
-for every corner, ``u_rsqrt.mantissa_q[14]$_DFFE_PP_/CLK``. Its clock
+for every corner, ``u_rsqrt.trial_q[5]$_DFFE_PP_/CLK``. Its clock
 arrival, taken midway between early and late with the derates as the mean
-is, lies 0.043 ps above that mean at SS, 0.033 ps above it at TT and 0.043 ps
-below it at FF (``make views-check``, section 10).
+is, lies 0.061 ps below that mean at SS, 0.059 ps above it at TT and 0.079 ps
+above it at FF (``make views-check``, section 10).
 A top that reads the hand-off SDC therefore times the ports as sign-off did,
 to within these figures.
 
@@ -248,10 +246,10 @@ an estimate.
 ================================  ==============  ==============
 Quantity                          Closed          Recovered
 ================================  ==============  ==============
-Power on the workload at TT        59.22 mW        59.17 mW
+Power on the workload at TT        59.21 mW        59.16 mW
 Of which macros                   30.06 mW        30.06 mW
-Leakage at TT, 25 C               1.378 mW        1.369 mW
-Leakage at SS, 100 C              2.088 mW        2.020 mW
+Leakage at TT, 25 C               1.378 mW        1.368 mW
+Leakage at SS, 100 C              2.088 mW        2.016 mW
 Of which macros, both corners     1.289 mW        1.289 mW
 ================================  ==============  ==============
 
@@ -262,9 +260,9 @@ recovery.
 =========  ==============  ==============
 Vt         Closed          Recovered
 =========  ==============  ==============
-SLVT       2.05%           1.52%
-LVT        18.88%          16.21%
-RVT        79.07%          82.27%
+SLVT       2.05%           1.49%
+LVT        18.88%          16.09%
+RVT        79.07%          82.42%
 =========  ==============  ==============
 
 9 Estimates and limits of these notes
@@ -276,21 +274,31 @@ RVT        79.07%          82.27%
 * The extraction rules hold one process corner, so SS, TT and FF share one
   extraction.
 * The IR figure is static, at TT, on the bump pattern of section 3.
-* Timing at the top with these models was not run, nor flat timing of the
-  block inside a top.
+* The views were timed in a top only in the trial top of section 10, with an
+  ideal clock and without OCV derate or clock uncertainty. Flat timing of
+  the block inside a top was not run.
 
 10 View check
 =============
 
-``make views-check`` requires the LEF's size to equal the die and its
-obstructions to cover M1 to M9, and the ports of the LEF, of the six Liberty
-files and of both netlists to equal the RTL's. Then, in one session a
+``make views-check`` first reads the abstract against the technology LEF.
+No pin shape, signal or supply, may lie under an obstruction on its own
+layer or within the clearance of section 2, every signal pin needs a clear
+lane from its die edge as wide as the pin plus the clearance on each side,
+and no part of M1 to M9 inside the die may be open away from the pins. The
+abstract of release 1.0, with one obstruction over the whole die on each
+layer, failed on every one of its 266 signal pins and 36 strap shapes. The
+check also failed on an abstract with one M4 obstruction left out and on
+one with an obstruction 0.05 um beside a pin.
+
+It then requires the LEF's size to equal the die, and the ports of the LEF,
+of the six Liberty files and of both netlists to equal the RTL's. Then, in one session a
 corner, with that corner's libraries and the extraction, it requires within
 2 ps of a report on the database: the model's setup and hold at the
 ``s_axis`` input with the largest of each, the model's clock-to-output at
 every output against its latest path, and the early model's against its
 earliest path, each at the func load of 10 fF. Every arc agreed within
-0.001 ps at each corner in run r12. The check was seen failing on an FF
+0.001 ps at each corner in run r13. The check was seen failing on an FF
 model that carried SS delays (by 276.5 ps) and on an early model equal to
 the model (by 104.9 ps).
 
@@ -309,3 +317,40 @@ sign-off's reading matches, and both modes pass (``runs/r12_release.rst``,
 section 7). The check also failed on a func SDC whose every port delay named
 ``u_loader.u_config.g_weights[5].group_q[32]$_DFF_P_/CLK`` (2.871 ps under the
 mean at SS), and on one in which a single port delay named it.
+
+Last, ``make views-top`` builds a trial top in ``build/views_top`` from the
+views alone. The die is 25.92 um larger than the block on every side, and the
+block stands at R0 from its abstract. One DFFHQNx1_ASAP7_75t_R register
+stands at each signal pin: west of the block for ``s_axis``, east for
+``m_axis``, and south for ``rst_n``, ``scan_enable`` and the scan ports.
+``clk`` comes from a top pin, and M9 straps lie over the block's supply
+straps. OpenROAD places the registers and routes the top globally and in
+detail. Every block pin must be reached by its net on the pin's layer, with
+no router violation and no wire inside an obstruction. The top is then timed
+in one session a corner with the kit's libraries and the model pair
+(``read_liberty -max`` the model, ``-min`` the early model). The clock is
+ideal, ``clk`` at the block's pin at 0 and the registers at the mean clock
+arrival of section 4. OpenSTA takes an ideal latency on a model's clock pin
+as the latency of the block's registers, and takes the model's clock tree
+arcs off it, so the pin is given those arcs as its latency. Every port path
+must be timed and met, except on the three pins that have no arc (section
+1). The trial top is a fixture of the check. It is not signed off and not
+handed over.
+
+The following table gives the worst slack of each port group in the trial
+top of run r13, in ps. The top of release 1.0's abstract routed with no
+router violation, but the route of every one of its 266 pins ended inside
+an obstruction, so it failed.
+
+==============  =====  =====  ========  =======  ========  =======  ========  =======
+Ports           Pins   Timed  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+==============  =====  =====  ========  =======  ========  =======  ========  =======
+s_axis inputs   131    131    745.9     176.8    909.8     115.7    998.2     81.9
+s_axis_tready   1      1      854.5     154.5    963.3     120.6    1029.9    96.9
+m_axis outputs  66     64     906.2     82.6     1009.0    59.0     1071.8    41.9
+m_axis_tready   1      1      975.5     205.7    1067.9    134.5    1117.5    94.9
+rst_n           1      1      940.2     205.3    1041.6    132.7    1096.9    94.0
+scan_enable     1      0      --        --       --        --       --        --
+scan_in         32     32     757.5     209.1    915.9     134.2    999.3     91.7
+scan_out        32     32     861.4     114.4    971.7     84.1     1036.6    63.9
+==============  =====  =====  ========  =======  ========  =======  ========  =======

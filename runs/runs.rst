@@ -44,6 +44,10 @@ r12a    e501617  global      -18.7      -32.8        +9.7  0         --   30,312
 r12b    e501617  ECO         +7.5       0            +4.0  0         0    30,317       r12_release
 r12c    e501617  sign-off    +7.5       0            +5.0  0         0    30,317       r12_release
 r12d    e501617  recovered   +7.5       0            +5.0  0         0    30,317       r12_release
+r13a    09a9eb9  global      -18.7      -32.8        +9.7  0         --   30,312       r13_release
+r13b    09a9eb9  ECO         +5.5       0            +4.0  0         0    30,317       r13_release
+r13c    09a9eb9  sign-off    +5.5       0            +5.1  0         0    30,317       r13_release
+r13d    09a9eb9  recovered   +5.5       0            +5.1  0         0    30,317       r13_release
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
 
 The floorplan area is after scan replacement and taps. Runs r02a and r02b were made
@@ -76,4 +80,6 @@ signoff``, both SIGNOFF PASS. Runs r12a to r12d are the same stages of the
 release, ``make signoff`` with ``signoff run --release`` from a clean clone
 and an empty build, both levels SIGNOFF PASS; every figure equals run r11's,
 and ``final.png`` shows run r12's closed block, equal in every pixel to run
-r11's.
+r11's. Runs r13a to r13d are the same stages of release 1.0.1, made the same
+way, with V1 obstructions in detailed route; the closed level's sign-off ran
+a second time after an out-of-memory stop (runs/r13_release.rst).

@@ -6,24 +6,40 @@ candidate users of a 64-antenna array, on four projection lanes, and returns
 the selected users and their norms on a 64-bit AXI4-Stream. It is a flat ASAP7
 block with ten 256x128 SRAMs, for 800 MHz at the slow corner.
 
-![Routed and filled closed block, run r12 (make runs/final.png)](runs/final.png)
+![Routed and filled closed block, run r13 (make runs/final.png)](runs/final.png)
 
-Release 1.0 is made from commit e501617: `make signoff` with `signoff run
---release` on a clean clone that began with an empty build folder (run r12,
-runs/r12_release.rst) gave SIGNOFF PASS on the closed database
-(`lochsa_sus`) and on the recovered database that is handed over
-(`lochsa_sus_recovered`), and every own check passed, the slack comparison
-and the check of the hand-off views included. signoff/pending is empty. The
-RTL is frozen (section "RTL freeze" below). Integration notes for the top
-are in doc/integration.rst. One view of that run was wrong: its shift-mode
-SDC referred the port delays to a register 6.9 ps under the mean clock
-arrival at SS. Commit 11dbaf3 corrects the script that writes it and adds
-the check that found it; at that commit `make views` and `make views-check`
-on the release database rebuilt the two SDC files alone and passed
-(runs/r12_release.rst, section 7). The hand-off views of release 1.0 are
-those of commit 11dbaf3 on the databases of commit e501617, and commit
-ee9f99f rebuilds them byte for byte; a full `make signoff` at either commit
-was not run.
+Release 1.0.1 is made from commit 09a9eb9: `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` on a clean clone that began with an empty build
+folder (run r13, runs/r13_release.rst) gave SIGNOFF PASS on the closed
+database (`lochsa_sus`) and on the recovered database that is handed over
+(`lochsa_sus_recovered`), and every own check passed, the check of the
+hand-off views with its abstract check and trial top included.
+signoff/pending is empty. The RTL is frozen (section "RTL freeze" below).
+Integration notes for the top are in doc/integration.rst.
+
+Release 1.0.1 differs from release 1.0 (commit e501617, run r12) in the
+following points. RTL, constraints and every layout script other than
+detailed route are unchanged.
+
+* The abstract leaves a clearance round every pin shape on its own layer,
+  so that each edge pin has a lane from the die edge and the M9 straps are
+  open. The abstract of release 1.0 obstructed every pin.
+* `make views-check` reads the abstract's pins against its obstructions,
+  and builds, routes and times a trial top from the views.
+* The shift-mode hand-off SDC is written with the sequential libraries that
+  sign-off reads (commit 11dbaf3). Release 1.0's named a reference register
+  6.9 ps under the mean clock arrival at SS.
+* Detailed route keeps routed V1 cuts 23 nm from the cells' own V1 cuts.
+  Four further draws of sign-off's DRC windows on release 1.0 each found one
+  V1.S.2 marker beside an ICGx8DC clock pin.
+* Each flow stage logs a digest of its database (section "Repeatability").
+
+In that run the kernel stopped the closed level's sign-off for want of
+memory, 15 minutes in, after two DRC draws and three insertion delay
+reports had been started beside it. It ran again alone in the same clone
+and build, with the command that `make signoff` gives, and passed, and the
+slack comparison, which had failed for want of its report, passed when run
+again. Every other step ran once.
 
 ## Targets and results
 
@@ -33,25 +49,25 @@ commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Selection time, worst-case group | at most 19,500 cycles | 17,821 cycles, sign-off's bench | r12, e501617 |
-| Setup at SS, 800 MHz, with OCV | slack at least 0 | +7.5 ps closed and recovered, sign-off | r12, e501617 |
-| Hold at SS, TT and FF | slack at least 0 | +5.0 ps at FF closed and recovered, sign-off | r12, e501617 |
-| Clock insertion delay at SS | at most 350 ps | 323.5 ps worst gated flop, routed (339.7 ps with derates) | r12, e501617 |
-| Clock slew at TT | at most 60 ps | 31.2 ps closed and recovered, sign-off | r12, e501617 |
-| Signal slew | Liberty's 320 ps | 274.3 ps worst at SS, sign-off | r12, e501617 |
-| Starting utilization | 53% | 53.02%, floorplan check | r12, e501617 |
-| Outline | die 55,290 to 55,300 um2, aspect 1.499 to 1.501 | 288.036 x 191.970 um, 55,294.3 um2, 1.5004, sign-off | r12, e501617 |
-| Scan chains | at most 500 flops | 32 chains of 395 to 396, flushed in the routed netlist | r12, e501617 |
-| SLVT share, recovered database | at most 32% | 1.52% of 119,220 cells | r12, e501617 |
-| RVT share, recovered database | at least 35% | 82.27% | r12, e501617 |
-| Static IR drop per rail | at most 3% | 1.25% VDD, 1.45% VSS, sign-off, fed at the bump checkerboard | r12, e501617 |
-| Power on the workload at TT | reported | 59.22 mW closed, 59.17 mW recovered, of which 30.06 mW in the macros, sign-off | r12, e501617 |
-| Leakage of both databases | reported at TT and SS | closed 1.378 mW at TT, 2.088 mW at SS 100 C; recovered 1.369 and 2.020 mW; macros 1.289 mW of each (typical view) | r12, e501617 |
-| Placed cells | about 50,000 (estimate) | 101,810 at synthesis, 119,220 routed without taps and fill | r12, e501617 |
-| No timing lost in the recovery | every mode and corner, setup and hold | no scene loses, slack comparison of sign-off's figures | r12, e501617 |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 95%, sign-off | r12, e501617 |
-| Coverage, lines and branches | 90% each | 98.8% and 96.3%, sign-off | r12, e501617 |
-| Hand-off views against the database | within 2 ps | every arc within 0.001 ps, both modes' SDC reference pin within 0.043 ps of the mean clock arrival, at SS, TT and FF, `make views-check` | r12 views at 11dbaf3 |
+| Selection time, worst-case group | at most 19,500 cycles | 17,821 cycles, sign-off's bench | r13, 09a9eb9 |
+| Setup at SS, 800 MHz, with OCV | slack at least 0 | +5.5 ps closed and recovered, sign-off | r13, 09a9eb9 |
+| Hold at SS, TT and FF | slack at least 0 | +5.1 ps at FF closed and recovered, sign-off | r13, 09a9eb9 |
+| Clock insertion delay at SS | at most 350 ps | 323.7 ps worst gated flop, routed (339.9 ps with derates) | r13, 09a9eb9 |
+| Clock slew at TT | at most 60 ps | 30.4 ps recovered, sign-off | r13, 09a9eb9 |
+| Signal slew | Liberty's 320 ps | 278.2 ps worst at FF, recovered, sign-off | r13, 09a9eb9 |
+| Starting utilization | 53% | 53.02%, floorplan check | r13, 09a9eb9 |
+| Outline | die 55,290 to 55,300 um2, aspect 1.499 to 1.501 | 288.036 x 191.970 um, 55,294.3 um2, 1.5004, sign-off | r13, 09a9eb9 |
+| Scan chains | at most 500 flops | 32 chains of 395 to 396, flushed in the routed netlist | r13, 09a9eb9 |
+| SLVT share, recovered database | at most 32% | 1.49% of 119,213 cells | r13, 09a9eb9 |
+| RVT share, recovered database | at least 35% | 82.42% | r13, 09a9eb9 |
+| Static IR drop per rail | at most 3% | 1.25% VDD, 1.45% VSS, sign-off, fed at the bump checkerboard | r13, 09a9eb9 |
+| Power on the workload at TT | reported | 59.21 mW closed, 59.16 mW recovered, of which 30.06 mW in the macros, sign-off | r13, 09a9eb9 |
+| Leakage of both databases | reported at TT and SS | closed 1.378 mW at TT, 2.088 mW at SS 100 C; recovered 1.368 and 2.016 mW; macros 1.289 mW of each (typical view) | r13, 09a9eb9 |
+| Placed cells | about 50,000 (estimate) | 101,810 at synthesis, 119,213 routed without taps and fill | r13, 09a9eb9 |
+| No timing lost in the recovery | every mode and corner, setup and hold | no scene loses, slack comparison of sign-off's figures | r13, 09a9eb9 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 95%, sign-off | r13, 09a9eb9 |
+| Coverage, lines and branches | 90% each | 98.8% and 96.3%, sign-off | r13, 09a9eb9 |
+| Hand-off views against the database | within 2 ps | every arc within 0.001 ps, both modes' SDC reference pin within 0.079 ps of the mean clock arrival, at SS, TT and FF; abstract pins clear; trial top routed with 0 violations and every port path met, `make views-check` | r13, 09a9eb9 |
 
 The SRAM Liberty is typical only, so every figure that rests on it is an
 estimate.
@@ -73,8 +89,8 @@ The test command is
 which runs the reference model's self-test, sign-off's lock, design, bench,
 coverage and mutant checks, the four-state reset check, the flow to the placed
 database, the floorplan check and sign-off's early run of both levels on the placed
-database. It took 23.5 minutes at `THREADS=4` on a clean clone of commit
-e501617 (runs/r12_release.rst, section 5). Other targets:
+database. It took 21 minutes at `THREADS=4` on a clean clone of commit
+09a9eb9, beside the release run (runs/r13_release.rst). Other targets:
 
 | Target | Result |
 |---|---|
@@ -85,7 +101,9 @@ e501617 (runs/r12_release.rst, section 5). Other targets:
 | `make signoff` | both databases to GDS, `signoff run` on both levels and every own check, with a summary in build/signoff/summary.txt (several hours from an empty build) |
 | `make insertion-delay`, `scan-shift`, `vt-mix`, `leakage` | the project's own checks on a database (`INSERTION_CORNER=tt` or `ff` reports the tree at that corner) |
 | `make slack-compare` | sign-off's worst slack of both levels, mode by mode and corner by corner, from their reports |
-| `make views`, `views-check` | the hand-off views of the recovered database in build/views (GDS, LEF, a timing model and an early model for hold at each of SS, TT and FF, both netlists, SPEF, SDC of each mode) and their own check (doc/integration.rst, sections 1 and 10) |
+| `make views`, `views-check` | the hand-off views of the recovered database in build/views (GDS, LEF, a timing model and an early model for hold at each of SS, TT and FF, both netlists, SPEF, SDC of each mode) and their own check, the abstract's pin access and the trial top included (doc/integration.rst, sections 1 and 10) |
+| `make views-top` | the trial top alone, routed and timed from the views in build/views_top |
+| `make digests` | the digest of each stage's database, and with `DIGESTS=FILE` the first stage that differs from it |
 | `make rc-correlation` | global-route and placement estimates with flow/rc.tcl against the routed extraction, by net class and layer |
 | `make floorplan-check`, `utilization` | the floorplan and scan targets, the Vt split |
 | `make xreset` | the four-state reset check in Icarus |
@@ -94,6 +112,36 @@ e501617 (runs/r12_release.rst, section 5). Other targets:
 
 Each flow stage restarts from the previous checkpoint and is redone only when
 the content of its inputs changes. `build/` may be a link to a cache folder.
+
+## Repeatability
+
+Each stage writes the SHA-256 digest of its database to
+`build/lochsa_sus/logs/STAGE.sha256`, and `make digests` lists them in flow
+order. With `DIGESTS=runs/r13_digests.txt` it names the first stage whose
+database differs from run r13's, so a run elsewhere shows where it parts
+from the release. The databases hold no time stamp, so equal digests mean
+equal databases.
+
+On one machine at 8 threads the stages repeat their databases exactly,
+except the clock tree stage. Its last `optimize_mirroring` breaks ties
+between equal orientations differently from run to run: three runs of the
+stage on run r12's placed database gave three digests, in which 2 to 4 of
+about 119,000 cells were mirrored differently and nothing else differed.
+In run r13 every stage up to global route had run r12's digest except the
+clock tree stage, and global route, whose repair places the cells again,
+gave run r12's database once more. Detailed route then differs by the V1
+obstructions of release 1.0.1, and every later stage with it.
+
+On another machine of the same kind (15 cores, 47 GB), `make signoff
+THREADS=8` at commit bb7ee41 gave SIGNOFF PASS on both levels, with global
+route and the ECO's counts equal to run r12's (-18.7 ps, 69 hold buffers, 1
+resize). Detailed route differed: setup +7.98 ps at SS against +7.46 ps,
+hold +5.047 ps at FF against +5.009 ps, 687,150 um of wire against 687,160
+um, recovered power 59.165 mW against 59.166 mW and RVT 82.24% against
+82.27%. That run logged no digests, so the first stage in which it differed
+is not known. Figures of a rebuild therefore agree with the release's to
+about this spread, and sign-off's record check allows 2% of each figure
+(25 ps of slack).
 
 ## Layout of the repository
 
@@ -130,31 +178,45 @@ signoff/pending is empty. Beyond that:
   then routes again from scratch and repairs once more outside the
   incremental mode (flow/global_route.tcl); the ECO routes globally again in
   full if it meets the same error.
+* The clock tree stage does not repeat exactly from run to run: its last
+  `optimize_mirroring` orients 2 to 4 cells differently (section
+  "Repeatability").
 * Single nets with detours still read up to half their extracted slew at
   global route, whatever the wire parasitics (runs/r11_make_signoff.rst,
   section 5), so global route repairs slew at a 30% margin.
 * The route check of the ECO keeps only markers that both of its tilings
   report, to drop the checker's false markers at tile edges, so a real
   violation seen by one tiling alone would be missed. The ECO still retries
-  in the same session after DRT-1231, which did not occur in run r11.
+  in the same session after DRT-1231. In run r13 it met DRT-1231 on a clock
+  gate's SE pin, and after the retry the router's own count stayed at 65
+  violations, which the route check on the written database and sign-off's
+  routing and drc checks did not find.
+* Detailed route keeps routed V1 cuts 23 nm from the cells' own V1 cuts by
+  obstructions 5 nm wider than each cell cut. Two routed cuts are kept apart
+  only by the routing grid, on which no two can come within 23 nm corner to
+  corner.
 * The recovery leaves clock sinks at their Vt, since a swapped flop moves the
   clock arrivals and the port budgets' reference pin; recovered leakage at
-  SS is 2.020 mW against 1.894 mW in run r10, which swapped them.
+  SS is 2.016 mW against 1.894 mW in run r10, which swapped them.
 * The mean clock arrival that the port budgets count from is the midway
   between early and late latency with the derates, clock gates and macros
-  left out, and lies 4.4 to 8.1 ps under the latest nominal register mean
+  left out, and lies 4.5 to 8.1 ps under the latest nominal register mean
   (doc/integration.rst, section 4). A top must balance the block to the
   former.
 * The timing models' tables are exact only at the func load of 10 fF: away
   from it they keep the slope that `write_timing_model` gives, without the
   wire's resistance, and the early model keeps the latest path's
   transitions (doc/integration.rst, section 1).
-* Timing of the block inside a top, with the views or flat, was not run.
-  Hold at FF has 5.0 ps of margin inside the block.
-* The abstract obstructs M1 to M9 over the whole die, pins included
-  (`write_abstract_lef -bloat_occupied_layers`), so the top's router must
-  reach each pin from outside the die edge.
-* The DRC deck runs on 116 of the die's 580 windows.
+* Flat timing of the block inside a top was not run. The views were timed
+  only in the trial top, with an ideal clock and without OCV derate or clock
+  uncertainty. Hold at FF has 5.1 ps of margin inside the block.
+* The trial top clocks its registers at the mean clock arrival in
+  flow/views.mk, which holds run r12's figures (269.4 ps at SS, 205.8 ps at
+  TT). Run r13's are 0.1 ps later at both.
+* Each draw of the DRC deck runs on 116 of the die's 580 windows. Four
+  further draws ran on release 1.0's database and two on release 1.0.1's
+  (runs/r13_release.rst, section 3). The draws share many windows, and
+  how much of the die they cover together was not counted.
 * The IR drop assumes supply bumps of 16 um in a checkerboard, 24 um apart
   along rows 48 um apart (signoff/lochsa_sus.toml). Chip integration must
   give at least that density over the block.
