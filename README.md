@@ -18,7 +18,7 @@ signoff/pending is empty. The RTL is frozen (section "RTL freeze" below).
 Integration notes for the top are in doc/integration.rst.
 
 Release 1.0.1 differs from release 1.0 (commit e501617, run r12) in the
-following points. RTL, constraints and every layout script other than
+following points. RTL, constraints and every flow stage script other than
 detailed route are unchanged.
 
 * The abstract leaves a clearance round every pin shape on its own layer,
