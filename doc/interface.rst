@@ -13,6 +13,13 @@ AXI4-Stream output. Everything in this document is visible at the ports. The
 function that maps a group to its result is given in the specification
 (``doc/spec.rst``, section 2).
 
+This document describes release 1.1. Against release 1.0.1 no port is added or
+changed, and two packet fields that release 1.0.1 ignores take a meaning: the
+cap enable in bit 20 of configuration beat 8 (section 2.3) and the group layer
+cap in bits 123 to 120 of channel beat 0 (section 2.2). A source that never
+sets bit 20 of configuration beat 8 sees the behaviour of release 1.0.1,
+whatever it puts in bits 127 to 120 of channel beat 0.
+
 1 Ports
 =======
 
@@ -56,12 +63,12 @@ The input stream carries two kinds of packet. The value of ``s_axis_tuser`` on
 the first beat of a packet gives its kind, and ``s_axis_tuser`` on later beats
 is ignored. The following table gives the packet lengths.
 
-=============  ================  =====  =====================================
+=============  ================  =====  ==============================================
 Packet         ``s_axis_tuser``  Beats  Content
-=============  ================  =====  =====================================
+=============  ================  =====  ==============================================
 Channel        0                 1024   One group, 64 users by 64 antennas
-Configuration  1                 9      Weights, threshold and layer count
-=============  ================  =====  =====================================
+Configuration  1                 9      Weights, threshold, layer count and cap enable
+=============  ================  =====  ==============================================
 
 A packet ends at the beat with ``s_axis_tlast`` high, or at its full length,
 whichever comes first. A packet is well formed when ``s_axis_tlast`` is high on
@@ -84,26 +91,29 @@ Bits             Field
 24j+11 : 24j     In-phase part of antenna 4w+j, signed Q1.11
 24j+23 : 24j+12  Quadrature part of antenna 4w+j, signed Q1.11
 119 : 96         Group tag, on beat 0 only
-127 : 120        Ignored
+123 : 120        Group layer cap minus one (G), on beat 0 only
+127 : 124        Ignored
 ===============  ==========================================================
 
 Bits 127 to 96 of beats 1 to 1023 are ignored. The group tag is the low 24
 bits of the spare field of beat 0. It is returned in every result beat of the
-group and is not otherwise interpreted.
+group and is not otherwise interpreted. G limits the layers of its own group
+when the cap is enabled (section 3.1), and is ignored otherwise.
 
 2.3 Configuration packet
 ------------------------
 
 Beats 0 to 7 of a configuration packet carry the 64 weights, eight a beat. The
 weight of user 8b+j sits in bits 16j+15 to 16j of beat b. Beat 8 carries the
-threshold and the layer count as follows.
+threshold, the layer count and the cap enable as follows.
 
 ========  ==================================================================
 Bits      Field
 ========  ==================================================================
 15 : 0    Threshold T, unsigned Q0.16. The value 0xFFFF turns the test off
-19 : 16   Layer count minus one, so 0 selects one layer and 15 selects 16
-127 : 20  Ignored
+19 : 16   Layer count minus one (L), so 0 selects one layer and 15 selects 16
+20        Cap enable. When set, G of each channel packet applies
+127 : 21  Ignored
 ========  ==================================================================
 
 Weights are unsigned Q1.15, so 0x8000 is a unit weight. A well-formed
@@ -118,8 +128,9 @@ configuration error bit set, and no group is selected. The next well-formed
 configuration packet, or a reset, clears the error. The weights that a
 malformed packet delivered are written into the pending configuration but are
 never used, because every group is refused until a well-formed packet rewrites
-all nine beats. Threshold and layer count are taken only from beat 8 of a
-well-formed packet.
+all nine beats. Threshold, layer count and cap enable are taken only from
+beat 8 of a well-formed packet, so a malformed packet leaves all three as they
+were.
 
 2.4 Flow control
 ----------------
@@ -148,7 +159,7 @@ Bits      Field        Meaning
 33 : 30   ``layer``    Layer of this beat, 0 to 15
 57 : 34   ``norm``     Residual norm of the user when it was selected
 58        ``sel``      The beat carries a selected user
-59        ``short``    Selection ended before the layer count
+59        ``short``    Selection ended before the effective layer count
 60        ``len_err``  The channel packet was malformed
 61        ``cfg_err``  The configuration error stood when the packet arrived
 63 : 62   reserved     Zero
@@ -157,12 +168,31 @@ Bits      Field        Meaning
 ``norm`` has the format of the residual norm in the specification (unsigned,
 24 bits, 16 fractional bits). For layer 0 it is the user's original norm.
 
+The effective layer count of a group is the most layers that it can select.
+The following table gives it from L and the cap enable of the configuration
+in force at the group's first beat (section 2.3) and from G of its beat 0
+(section 2.2).
+
+==========  ===========  =====================
+Cap enable  G            Effective layer count
+==========  ===========  =====================
+0           any          L + 1
+1           below L      G + 1
+1           L or above   L + 1
+==========  ===========  =====================
+
+The effective count is fixed at the group's first beat, together with its tag
+and configuration, and nothing that arrives later changes it. A cap at or
+above the configured count has no effect.
+
 ``short`` is set on the last beat of a group whose selection ended because no
-remaining user had a metric above zero before the layer count was reached. On
-such a group's last beat ``sel`` is set if at least one layer was selected.
-When no user qualifies in round 0 (an all-zero group, or all weights zero), the
-result is one beat with ``sel`` clear, ``short`` set, ``m_axis_tlast`` high,
-and ``user``, ``layer`` and ``norm`` zero.
+remaining user had a metric above zero before the effective layer count was
+reached. On such a group's last beat ``sel`` is set if at least one layer was
+selected. A group that reaches its effective count ends with ``short`` clear,
+whether the cap or the layer count set that count. When no user qualifies in
+round 0 (an all-zero group, or all weights zero), the result is one beat with
+``sel`` clear, ``short`` set, ``m_axis_tlast`` high, and ``user``, ``layer``
+and ``norm`` zero.
 
 A malformed channel packet, or any channel packet that arrives while the
 configuration error stands, is not selected. Its result is one beat with
@@ -209,6 +239,7 @@ Field           Value                     Effect
 Weights         0x8000 for every user     Unit weights
 Threshold       0xFFFF                    No user is dropped
 Layer count     15                        16 layers
+Cap enable      0                         G is ignored
 Config error    clear
 ==============  ========================  ==========================
 
@@ -225,7 +256,21 @@ Case                                           Outcome
 =============================================  ==============================================
 Configuration packet while a group is loaded   Not possible, since packets do not interleave
 Configuration packet while a group waits or    Accepted if a bank set is free. It applies to
-is selected                                    later groups only
+is selected                                    later groups only. The waiting or selected
+                                               group keeps the effective layer count fixed
+                                               at its first beat, whatever cap enable and L
+                                               the new packet carries
+Both bank sets hold groups with different      Each set holds the effective count of its own
+caps, or one capped and one not                group, and each group ends at its own count
+Malformed configuration packet with bit 20     The cap enable keeps its value, as do T and
+of beat 8 set or clear                         L. The configuration error then refuses every
+                                               group until a well-formed packet, which sets
+                                               the cap enable from its own bit 20
+Refused group (malformed, or arrived while     Not selected. G has no effect, and the result
+the configuration error stood) with the cap    is the single flagged beat of section 3.1
+enabled
+Channel packet after reset, before any         The cap enable is 0, so G is ignored and the
+configuration packet                           group selects up to 16 layers
 Group arrives while both bank sets hold        ``s_axis_tready`` stays low until the selected
 groups                                         group's selection ends and its set is freed
 End of selection and first beat of the next    The freed set can be claimed in the cycle
