@@ -21,10 +21,12 @@ rounds. Round 0 computes each user's norm and picks the user with the largest
 weighted norm. Each later round projects every remaining user onto the basis
 vector of the previous winner, removes the squared projection from the user's
 residual norm, drops users that are not orthogonal enough to the winners so
-far, and picks the next winner. Selection ends at the configured layer count
+far, and picks the next winner. Selection ends at the group's layer count
 or when no user remains with a metric above zero.
 
-The ports, packets and reset behaviour are given in ``doc/interface.rst``.
+This specification describes release 1.1. It adds a per-group layer cap to
+release 1.0.1 (section 2.6), with no port added or changed. The ports, packets
+and reset behaviour are given in ``doc/interface.rst``.
 
 2 Function
 ==========
@@ -97,8 +99,8 @@ becomes inactive, and its layer is the round number. Its result beat carries
 its residual norm ``r_u`` at the time of the choice.
 
 Selection ends when a round has no user with a metric above zero (``short``
-is then set on the group's last beat), or when the winner's layer is the
-configured layer count minus one.
+is then set on the group's last beat), or when the winner's layer is n - 1,
+where n is the group's layer count (2.6).
 
 2.5 Basis vector of a winner
 ----------------------------
@@ -135,10 +137,24 @@ to 16 bits, so no value ever overflows.
 2.6 Group and configuration
 ---------------------------
 
-The weights, threshold T and layer count of a group are those of the
-configuration in force when its first beat arrived (interface, section 2.3).
+The weights, threshold T, layer count field L and cap enable of a group are
+those of the configuration in force when its first beat arrived (interface,
+section 2.3). G is bits 123 to 120 of the group's beat 0. The group's layer
+count n is
+
+* ``n = min(L, G) + 1`` when the cap enable is set,
+* ``n = L + 1`` when it is clear, whatever G is.
+
+n is fixed at the first beat with the rest of the group's configuration, so a
+configuration packet that arrives while the group waits or is selected does
+not change it. ``short`` means that selection ended before n layers. Bits 127
+to 124 of channel beat 0 and bits 127 to 21 of configuration beat 8 are
+ignored. The cap enable is clear after reset and is written only by beat 8 of
+a well-formed configuration packet, so a source that never sets it gets the
+results of release 1.0.1 for any value of bits 127 to 120 of beat 0.
+
 A group that is malformed, or that arrived while the configuration error
-stood, is not selected.
+stood, is not selected, and G has no effect on it.
 
 3 Units and pipeline
 ====================
@@ -148,12 +164,12 @@ stood, is not selected.
 
 The block contains the following units. Each is one module.
 
-=====================  ==================  =========================================================
+=====================  ==================  ===========================================================
 Unit                   Module              Function
-=====================  ==================  =========================================================
+=====================  ==================  ===========================================================
 Reset tree             ``sus_reset``       Pin register, registered copies, port enable
 Channel loader         ``sus_loader``      Packet parsing, bank writes, bank set registers
-Configuration          ``sus_config``      Pending weights, threshold, layer count, error
+Configuration          ``sus_config``      Pending weights, threshold, layer count, cap enable, error
 Sequencer              ``sus_control``     Rounds, batches, bank reads, result events
 Projection lanes       ``sus_lane``        One complex multiply-accumulate a cycle, LANES copies
 Norm and selection     ``sus_select``      Per-user norms, weights and flags, threshold, argmax
@@ -163,7 +179,7 @@ root
 Results                ``sus_results``     Held beat, result stream
 SRAM wrapper           ``sus_sram``        One ``fakeram_256x128``
 Clock gate             ``sus_clock_gate``  One ICG cell, test enable on ``scan_enable``
-=====================  ==================  =========================================================
+=====================  ==================  ===========================================================
 
 3.2 Bank sets and groups
 ------------------------
@@ -175,11 +191,14 @@ sequencer releases it at the end of the group's selection. The loader claims
 a set at a packet's first beat and needs it empty. For each set the loader
 keeps the group tag, threshold, layer count, ``len_err`` and ``cfg_err`` in
 registers, taken at the first beat (tag, threshold, layer count, ``cfg_err``)
-and the last beat (``len_err``).
+and the last beat (``len_err``). The layer count that the loader keeps is the
+group's n of 2.6, formed from the pending layer count, the cap enable and G,
+so the sequencer and every later unit see only that count.
 
 A configuration packet writes the pending configuration in ``sus_config`` beat
-by beat. Beat 8 of a well-formed packet clears the configuration error, and any
-malformed configuration packet sets it.
+by beat. Beat 8 of a well-formed packet writes the threshold, the layer count
+and the cap enable and clears the configuration error. Any malformed
+configuration packet sets the error and leaves those three as they were.
 
 3.3 Schedule of a group
 -----------------------
@@ -251,7 +270,8 @@ requirement are left. The throughput figure is ``FIGURE selection_cycles N``
 of the workload run of the testbench: the largest selection time of the run,
 counted at the ports from the later of the group's last input beat and the
 previous group's last result beat, to the group's last result beat. The
-workload holds worst-case groups and keeps ``m_axis_tready`` high.
+workload holds worst-case groups and keeps ``m_axis_tready`` high. The layer
+cap can only end a selection sooner, so it leaves the worst case unchanged.
 
 4 Memories
 ==========
@@ -513,13 +533,24 @@ under the limit of 500 with room for later growth, so the block has 32
 ``scan_in`` and ``scan_out`` ports. Chains are stitched by placement after
 global placement.
 
+Release 1.1 leaves ``rtl/`` and the stage scripts as they are, so that make
+still rebuilds the databases of release 1.0.1. Its changes to the RTL, the
+model and the testbench are one patch in ``eco/``, which make applies to a
+copy in ``build/lochsa_sus_eco1``. The ECO stage (``make eco1``,
+``flow/eco1.tcl``) inserts the patched logic into the recovered database
+without moving an existing cell, and splices the new flop into the chain of
+its nearest neighbour, which stays under 500 flops. The result is signed off
+as the level ``lochsa_sus_eco1``, and the hand-off views of release 1.1 are
+built from it.
+
 9 Threshold voltage and recovery
 ================================
 
 The Vt mix is counted over standard-cell instances, with taps, fill and decap
 left out. SLVT must be at most 32% of them and RVT at least 35% on the
-recovered database, which is the one handed over. Synthesis maps to LVT and
-RVT, and SLVT enters only where repair needs it. Clock cells are LVT or SLVT.
+recovered database and on the ECO database of release 1.1 (section 8), which is
+the one handed over. Synthesis maps to LVT and RVT, and SLVT enters only where
+repair needs it. Clock cells are LVT or SLVT.
 
 The recovery swaps cells to a higher threshold voltage by slack on the closed
 database, without moving, adding or removing a cell. Clock cells keep their
