@@ -156,3 +156,77 @@ a margin moved.
        status bits left.
      - Testbench compares every beat, with tags that use all 24 bits and
        non-zero ignored bits.
+
+2 Change 1, per-group layer cap
+===============================
+
+The layer cap of release 1.1 (specification, section 2.6) changes the
+architecture, so it was reviewed in the same way, against the requirements,
+the plan of the change and the released design. The cases worked through the
+loader, configuration and sequencer RTL held: the cap off, and on below, at
+and above the configured count in both bank sets, a configuration packet in
+the cycle after a group's last beat or while a group waits or is selected,
+malformed packets, the configuration error, a reset in mid-load, and scan
+shift followed by reset.
+
+The four faults found are in the ECO and its sign-off. The ECO stage
+(``make eco1``, ``flow/eco1.tcl``) inserts the change into the recovered
+database, and the result is signed off as the level ``lochsa_sus_eco1``, with
+the build folder ``build/lochsa_sus_eco1``. The cover of each finding is a
+check of that stage or level, and none of these checks has been run yet. The
+following table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - ``cap_enable_q`` is spliced into a scan chain between flops A and B,
+       which makes two direct flop-to-flop shift paths, from A to its SI and
+       from it to the SI of B. Such paths took most of the 9,676 hold
+       buffers inserted after the clock tree (run r07), and the beat 8 path
+       into the new flop has the shape of the released path into
+       ``layers_q``, which needed hold buffers too. With every cell locked
+       and no repair step, shift-mode hold fails at FF.
+     - serious
+     - The ECO repairs hold and setup on the new and changed nets alone,
+       with the existing cells still locked, inside the ``cells_added``
+       bound of the level.
+     - Sign-off's slack check of ``lochsa_sus_eco1`` in both modes at FF,
+       and the ECO's report of the slack of the new paths.
+   * - C2
+     - A new gate placed on fill sites beside an existing scan flop covers
+       the only access point of that flop's SI pin. If only nets whose pins
+       changed are routed again, the router stops on DRT-1231 and writes no
+       database, as the timing ECO of run r10 did four times.
+     - serious
+     - Each new cell keeps a site of padding on either side, and every net
+       that the router names for a pin without an access point loses its
+       wires and is routed again, as in the timing ECO.
+     - Route log of ``make eco1``, and sign-off's routing check on
+       ``lochsa_sus_eco1``.
+   * - C3
+     - With only the flop and the changed cones of ``set_layers_q``
+       inserted, the D pin of ``cap_enable_q`` is undriven and its SE pin is
+       off ``scan_enable``. The structure, equiv and floorplan checks then
+       fail.
+     - minor
+     - The ECO also inserts the flop's own next-state cone from the patched
+       synthesis (the beat 8 write enable and the synchronous reset) and
+       joins SE to the nearest ``scan_enable`` leaf net.
+     - Sign-off's structure and equiv checks, and the scan enable item of
+       the floorplan check, on the ECO database.
+   * - C4
+     - Extraction drops the router's patches from an open database, so an
+       ECO that extracts and then writes its database and GDS in the same
+       session hands over a layout without them.
+     - minor
+     - ``flow/eco1.tcl`` writes the routed database first, extraction runs in
+       a session of its own, and the GDS is written from the written
+       database.
+     - Sign-off's routing and drc checks on the GDS of the ECO.
