@@ -170,7 +170,7 @@ malformed packets, the configuration error, a reset in mid-load, and scan
 shift followed by reset.
 
 The four faults found are in the ECO and its sign-off. The ECO stage
-(``make eco1``, ``flow/eco1.tcl``) inserts the change into the recovered
+(``make eco1``, ``flow/eco1.mk``) inserts the change into the recovered
 database, and the result is signed off as the level ``lochsa_sus_eco1``, with
 the build folder ``build/lochsa_sus_eco1``. The cover of each finding is a
 check of that stage or level, and none of these checks has been run yet. The
@@ -226,7 +226,7 @@ following table gives the findings.
        ECO that extracts and then writes its database and GDS in the same
        session hands over a layout without them.
      - minor
-     - ``flow/eco1.tcl`` writes the routed database first, extraction runs in
+     - The ECO's route step writes the routed database first, extraction runs in
        a session of its own, and the GDS is written from the written
        database.
      - Sign-off's routing and drc checks on the GDS of the ECO.

@@ -537,7 +537,7 @@ Release 1.1 leaves ``rtl/`` and the stage scripts as they are, so that make
 still rebuilds the databases of release 1.0.1. Its changes to the RTL, the
 model and the testbench are one patch in ``eco/``, which make applies to a
 copy in ``build/lochsa_sus_eco1``. The ECO stage (``make eco1``,
-``flow/eco1.tcl``) inserts the patched logic into the recovered database
+``flow/eco1.mk``) inserts the patched logic into the recovered database
 without moving an existing cell, and splices the new flop into the chain of
 its nearest neighbour, which stays under 500 flops. The result is signed off
 as the level ``lochsa_sus_eco1``, and the hand-off views of release 1.1 are
