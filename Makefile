@@ -367,3 +367,6 @@ signoff:
 
 # Hand-off views of the recovered database
 include flow/views.mk
+
+# Layer cap change as an ECO on the recovered database
+include flow/eco1.mk

@@ -1,0 +1,583 @@
+# ==============================================================================
+# eco1_insert.tcl                   Layer cap logic into the recovered block
+# ==============================================================================
+
+source flow/corners.tcl
+
+# The FF release of the SIMPLE RVT library has arcs on the XOR, XNOR and HA
+# cells that the SS release lacks
+suppress_message STA 1111
+
+set eco_dir $::env(ECO1_DIR)
+set prefix  $::env(ECO1_PREFIX)
+
+set ::clock_tree_built 1
+read_stage 7_recovered.odb
+read_spef -corner ss $::env(RESULTS)/7_recovered.spef
+read_spef -corner ff $::env(RESULTS)/7_recovered.spef
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set report [open $eco_dir/reports/eco1_insert.txt w]
+
+source $eco_dir/eco1_cone.tcl
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc input_iterms {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc is_fill {inst} {
+    return [string match FILLER* [[$inst getMaster] getName]]
+}
+
+# The incremental router follows every connection from here on
+global_route -start_incremental
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ------------------------------------------------------------------------------
+# Leaves of the cone
+# ------------------------------------------------------------------------------
+
+# A register output reaches its loads through the repair's buffers, so each
+# of those nets carries the same value. A new cell takes the one driven
+# nearest to it, which keeps its wire short.
+proc equivalent_nets {net} {
+    set found [list $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [input_iterms $current] {
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[output_iterm $inst] getNet]
+            if {$output ne "NULL" && $output ni $found} {
+                lappend found $output
+                lappend queue $output
+            }
+        }
+    }
+    return $found
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [centre [$iterm getInst]]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+proc register_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "register $name is not in the database"
+    }
+    return $inst
+}
+
+# ------------------------------------------------------------------------------
+# New register, cells and nets
+# ------------------------------------------------------------------------------
+
+set new_cells {}
+set new_nets  {}
+
+proc new_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        lappend ::new_nets $net
+    }
+    return $net
+}
+
+proc new_inst {master name} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        error "no master $master"
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
+    lappend ::new_cells $inst
+    return $inst
+}
+
+# The synthesized register becomes the scan flop of the same drive, as the
+# floorplan stage swaps every flop
+set pending_leaves {}
+foreach entry $eco_registers {
+    lassign $entry register master data output
+    regsub {^DFFHQN(x[0-9]+)_} $master {SDFH\1_} master
+    set inst [new_inst $master $register]
+    [$inst findITerm QN] connect [new_net $output]
+    lassign $data kind ref pin
+    if {$kind eq "new"} {
+        [$inst findITerm D] connect [new_net $ref]
+    } else {
+        lappend pending_leaves [list $inst D $kind $ref $pin]
+    }
+}
+set new_register [lindex $new_cells 0]
+
+foreach entry $eco_cells {
+    lassign $entry name master pins
+    set inst [new_inst $master $name]
+    foreach {pin ref} $pins {
+        lassign $ref kind ref_name ref_pin
+        if {$kind eq "new"} {
+            [$inst findITerm $pin] connect [new_net $ref_name]
+        } elseif {$kind eq "register"} {
+            lappend pending_leaves [list $inst $pin $kind $ref_name $ref_pin]
+        } else {
+            error "cone cell $name reads port $ref_name, which the ECO does not connect"
+        }
+    }
+}
+puts $report "new cells: [llength $new_cells], new nets: [llength $new_nets]"
+
+# ------------------------------------------------------------------------------
+# First locations
+# ------------------------------------------------------------------------------
+
+# Each new cell starts where the pins of its nets pull it: the leaf
+# registers, the changed registers' D pins, and the other new cells. Thirty
+# rounds of averaging settle the cone well within a row.
+set anchors {}
+foreach leaf $pending_leaves {
+    lassign $leaf inst pin kind ref ref_pin
+    dict lappend anchors [$inst getName] [centre [register_inst $ref]]
+}
+foreach entry $eco_changed {
+    lassign $entry name data
+    lassign $data kind ref
+    set location [centre [register_inst $name]]
+    foreach iterm [[new_net $ref] getITerms] {
+        dict lappend anchors [[$iterm getInst] getName] $location
+    }
+}
+
+set fixed_points [concat {*}[dict values $anchors]]
+proc mean {points index} {
+    return [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point $index}]] / [llength $points]}]
+}
+set x0 [mean $fixed_points 0]
+set y0 [mean $fixed_points 1]
+set location {}
+foreach inst $new_cells {
+    dict set location [$inst getName] [list $x0 $y0]
+}
+for {set round 0} {$round < 30} {incr round} {
+    foreach inst $new_cells {
+        set points [expr {[dict exists $anchors [$inst getName]] ? [dict get $anchors [$inst getName]] : {}}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net ni $new_nets} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set name [[$other getInst] getName]
+                if {$name ne [$inst getName] && [dict exists $location $name]} {
+                    lappend points [dict get $location $name]
+                }
+            }
+        }
+        if {[llength $points]} {
+            dict set location [$inst getName] [list [mean $points 0] [mean $points 1]]
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Connections to the release's nets
+# ------------------------------------------------------------------------------
+
+set changed_nets {}
+foreach leaf $pending_leaves {
+    lassign $leaf inst pin kind ref ref_pin
+    set root [[[register_inst $ref] findITerm $ref_pin] getNet]
+    set here [dict get $location [$inst getName]]
+    set best $root
+    foreach net [equivalent_nets $root] {
+        if {[distance [driver_location $net] $here] < [distance [driver_location $best] $here]} {
+            set best $net
+        }
+    }
+    [$inst findITerm $pin] connect $best
+    dict set changed_nets [$best getName] $best
+}
+
+# The changed registers take their new next state, and the old cone is swept
+set swept {}
+proc sweep {net} {
+    if {[llength [$net getBTerms]] || [llength [input_iterms $net]]} {
+        return
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    dict unset ::changed_nets [$net getName]
+    if {$driver eq "NULL" || [regexp {^(SDF|DFF|ICG)} [[$driver getMaster] getName]]
+        || [[$driver getMaster] isBlock]} {
+        return
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    lappend ::swept [list [$driver getName] [[$driver getMaster] getName]]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        dict set ::changed_nets [$input getName] $input
+        sweep $input
+    }
+}
+
+foreach entry $eco_changed {
+    lassign $entry name data
+    lassign $data kind ref
+    set iterm [[register_inst $name] findITerm D]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [new_net $ref]
+    sweep $old
+}
+puts $report "cells swept: [llength $swept]"
+foreach cell $swept {
+    puts $report "  swept [lindex $cell 0] ([lindex $cell 1])"
+}
+
+# Clock from the leaf net of the layer count register, and scan enable from
+# the leaf net whose driver lies nearest
+set clock_source [register_inst $eco_clock_register]
+set clock [[$clock_source findITerm CLK] getNet]
+[$new_register findITerm CLK] connect $clock
+dict set changed_nets [$clock getName] $clock
+
+set here [dict get $location [$new_register getName]]
+set scan_enable {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && $inst ne $new_register} {
+        set net [[$inst findITerm SE] getNet]
+        dict set scan_enable [$net getName] $net
+    }
+}
+set best_enable ""
+foreach net [dict values $scan_enable] {
+    if {$best_enable eq "" || [distance [driver_location $net] $here] < [distance [driver_location $best_enable] $here]} {
+        set best_enable $net
+    }
+}
+[$new_register findITerm SE] connect $best_enable
+dict set changed_nets [$best_enable getName] $best_enable
+puts $report "clock net [$clock getName] from [$clock_source getName]"
+puts $report "scan enable net [$best_enable getName]"
+
+# ------------------------------------------------------------------------------
+# Placement beside the loads
+# ------------------------------------------------------------------------------
+
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Fill is taken out round each new cell only, the new cells are legalized
+# with every other cell locked, and the fill that they leave clear goes back
+# under its own name and place. filler_placement closes the remaining gaps.
+proc place_new {cells locations} {
+    set block [ord::get_db_block]
+    set reach_x [expr {4 * $::site_width}]
+    set reach_y $::row_height
+
+    set windows {}
+    foreach inst $cells {
+        lassign [dict get $locations [$inst getName]] x y
+        set width [[$inst getMaster] getWidth]
+        set x [expr {$x - $width / 2}]
+        set y [expr {($y / $::row_height) * $::row_height}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend windows [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] \
+            [expr {$x + $width + $reach_x}] [expr {$y + 2 * $reach_y}]]
+    }
+
+    set removed {}
+    foreach inst [$block getInsts] {
+        if {![is_fill $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                lappend removed [list [$inst getName] [[$inst getMaster] getName] \
+                    [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+                odb::dbInst_destroy $inst
+                break
+            }
+        }
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $cells && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -instances [get_cells [lmap inst $cells {$inst getName}]] -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set restored 0
+    foreach fill $removed {
+        lassign $fill name master location orient status
+        set cell [[ord::get_db] findMaster $master]
+        lassign $location x y
+        set x1 [expr {$x + [$cell getWidth]}]
+        set y1 [expr {$y + [$cell getHeight]}]
+        set clear 1
+        foreach inst $cells {
+            set box [$inst getBBox]
+            if {[$box xMax] > $x && [$box xMin] < $x1 && [$box yMax] > $y && [$box yMin] < $y1} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            set inst [odb::dbInst_create $block $cell $name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus $status
+            incr restored
+        }
+    }
+    filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+    puts $::report "placed [llength $cells] cells: [llength $removed] fill cells taken out, $restored put back"
+}
+
+place_new $new_cells $location
+
+# ------------------------------------------------------------------------------
+# Scan chain
+# ------------------------------------------------------------------------------
+
+# The new flop follows its nearest flop in that flop's chain. A flop whose
+# output reaches no other scan input ends its chain and is passed over.
+proc next_scan_input {flop} {
+    foreach net [equivalent_nets [[$flop findITerm QN] getNet]] {
+        foreach iterm [input_iterms $net] {
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+                return $iterm
+            }
+        }
+    }
+    return NULL
+}
+
+set here [centre $new_register]
+set neighbours {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && $inst ne $new_register} {
+        lappend neighbours [list [distance [centre $inst] $here] $inst]
+    }
+}
+set previous NULL
+foreach neighbour [lsort -integer -index 0 $neighbours] {
+    set candidate [lindex $neighbour 1]
+    set next [next_scan_input $candidate]
+    if {$next ne "NULL"} {
+        set previous $candidate
+        break
+    }
+}
+if {$previous eq "NULL"} {
+    error "no scan flop to follow"
+}
+set shift_net [$next getNet]
+$next disconnect
+[$new_register findITerm SI] connect $shift_net
+$next connect [[$new_register findITerm QN] getNet]
+dict set changed_nets [$shift_net getName] $shift_net
+puts $report "scan: [$new_register getName] follows [$previous getName] and feeds [[$next getInst] getName]"
+
+# Chains from their scan inputs, for the chain that grew
+proc chain_flops {chain} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {1} {
+        set found NULL
+        foreach candidate [equivalent_nets $net] {
+            foreach iterm [input_iterms $candidate] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set found [$iterm getInst]
+                }
+            }
+        }
+        if {$found eq "NULL"} {
+            return $flops
+        }
+        lappend flops $found
+        set net [[$found findITerm QN] getNet]
+    }
+}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set flops [chain_flops $chain]
+    if {$new_register in $flops} {
+        puts $report "scan chain $chain grew to [llength $flops] flops"
+        if {[llength $flops] > $::env(SCAN_CHAIN_LIMIT)} {
+            error "scan chain $chain has [llength $flops] flops"
+        }
+    }
+}
+
+global_connect
+
+# ------------------------------------------------------------------------------
+# Hold and setup on the new and changed nets
+# ------------------------------------------------------------------------------
+
+# Every net of the release is left as it is, but for the scan net that now
+# ends at the new flop alone, and so is every cell of the release but the
+# loads of new nets. A buffer on a net that also feeds cells of the release
+# would move their loads, and rsz stops with RSZ-3009 on a hold path whose
+# last load it may not touch. New cells and buffers are RVT. Hold is
+# repaired by buffers alone, so no cell of the release changes; the check
+# after the repair holds them to that.
+set_dont_use [concat $::env(ROUTE_DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL]
+set free_nets  [concat $new_nets [list $shift_net]]
+set free_cells $new_cells
+foreach net $new_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ni $free_cells} {
+            lappend free_cells [$iterm getInst]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch [expr {$inst ni $free_cells}]
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch [expr {$net ni $free_nets}]
+}
+puts $report "repair: [llength $free_nets] nets and [llength $free_cells] cells free"
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+set buffers {}
+set buffer_location {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && $inst ni $new_cells && ![is_fill $inst]} {
+        lappend buffers $inst
+        dict set buffer_location [$inst getName] [centre $inst]
+    }
+}
+puts $report "repair buffers: [llength $buffers]"
+
+# No cell of the release may change master or place
+proc check_release {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::before $name] && ![is_fill $inst] &&
+            [dict get $::before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            error "cell $name of the release changed: [dict get $::before $name] to\
+                [[$inst getMaster] getName] [$inst getLocation]"
+        }
+    }
+}
+check_release
+if {[llength $buffers]} {
+    place_new $buffers $buffer_location
+}
+
+# ------------------------------------------------------------------------------
+# Global route of the changed nets
+# ------------------------------------------------------------------------------
+
+# Every net on a new cell, and every net of the release whose pins changed,
+# loses its wires and is routed again
+set rerouted $changed_nets
+foreach inst [concat $new_cells $buffers] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
+set release_nets 0
+foreach net [dict values $rerouted] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr release_nets
+    }
+}
+
+if {[catch {global_route -end_incremental} result]} {
+    puts "incremental global route failed ($result), routing again"
+    global_route -allow_congestion
+}
+puts $report "nets rerouted: [dict size $rerouted], $release_nets of them with wires of the release"
+
+set file [open $eco_dir/eco1_rerouted.txt w]
+puts $file [join [lsort [dict keys $rerouted]] \n]
+close $file
+set file [open $eco_dir/eco1_cells.txt w]
+foreach inst [concat $new_cells $buffers] {
+    puts $file "[$inst getName] [[$inst getMaster] getName]"
+}
+close $file
+set file [open $eco_dir/eco1_swept.txt w]
+puts $file [join [lmap cell $swept {join $cell " "}] \n]
+close $file
+
+check_release
+check_placement -verbose
+write_db $eco_dir/8_1_insert.odb
+close $report
