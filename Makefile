@@ -17,7 +17,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all synth floorplan place cts global-route route final eco eco-vt early floorplan-check \
         insertion-delay congestion-map utilization image ci clean FORCE rc-correlation \
-        model-test xreset function-signoff
+        model-test xreset function-signoff mutants ci-place
 .DELETE_ON_ERROR:
 
 all: place
@@ -125,25 +125,31 @@ $(STAMPS)/final.sum: $(RESULTS)/5_4_eco_vt.odb flow/final.tcl flow/load.tcl flow
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
 	$(call openroad_stage,final)
 
-# Stage digests in flow order. With DIGESTS naming the digests of another
-# run, the first stage whose database differs is named, and the later ones
-# follow from it.
+# Stage digests in flow order, the ECO's after the release's. With DIGESTS
+# naming the digests of another run, the first stage whose database differs
+# is named, and the later ones follow from it. A stage that the other run
+# did not have is listed as new.
 STAGES  = synth floorplan pins pdn global_place scan place cts global_route detail_route \
           eco eco_vt final recover
+ECO1_STAGES = eco1_insert eco1_route eco1_finish
 DIGESTS ?=
 
 .PHONY: digests
 digests:
-	@for stage in $(STAGES); do \
+	@{ for stage in $(STAGES); do \
 	    test -s $(LOGS)/$$stage.sha256 || { echo "digests: no digest of stage $$stage in $(LOGS)" >&2; exit 1; }; \
 	    cat $(LOGS)/$$stage.sha256; \
-	done > $(LOGS)/digests.txt
+	done; \
+	for stage in $(ECO1_STAGES); do \
+	    test -s $(ECO1_LOGS)/$$stage.sha256 || { echo "digests: no digest of stage $$stage in $(ECO1_LOGS)" >&2; exit 1; }; \
+	    cat $(ECO1_LOGS)/$$stage.sha256; \
+	done; } > $(LOGS)/digests.txt
 	@cat $(LOGS)/digests.txt
 	@if [ -n "$(DIGESTS)" ]; then \
 	    awk '/^#/ { next } NR == FNR { reference[$$1] = $$2; next } \
-	         !($$1 in reference) { print "digests: stage " $$1 " is missing from $(DIGESTS)"; exit 1 } \
+	         !($$1 in reference) { print "digests: stage " $$1 " is new against $(DIGESTS)"; next } \
 	         reference[$$1] != $$2 { print "digests: first stage that differs from $(DIGESTS): " $$1; exit 1 } \
-	         { equal++ } END { if (equal == $(words $(STAGES))) print "digests: all " equal " stages equal $(DIGESTS)" }' \
+	         { equal++ } END { print "digests: " equal " stages equal $(DIGESTS)" }' \
 	        $(DIGESTS) $(LOGS)/digests.txt; \
 	fi
 
@@ -201,15 +207,25 @@ xreset: $(RTL_FILES) checks/xreset_tb.v
 	@grep -q '^XRESET PASS' $(XRESET_DIR)/xreset.log
 
 function-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage -j $(THREADS) \
 	    --out $(RESULTS)/signoff-function
+
+# The release's RTL and testbench are locked, so their mutants run with
+# make signoff rather than at every landing
+mutants:
+	signoff run signoff/$(DESIGN).toml --only mutants -j $(THREADS) --out $(RESULTS)/signoff-mutants
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Every step runs even after a failure, so that one landing shows them all
-CI_STEPS = model-test function-signoff xreset place floorplan-check early
+# Every step runs even after a failure, so that one landing shows them all.
+# The patched synthesis runs beside the release's flow to placement.
+CI_STEPS = model-test eco1-model-test function-signoff eco1-function-signoff xreset ci-place floorplan-check \
+           early eco1-early
+
+ci-place:
+	$(MAKE) --no-print-directory -j2 place eco1-synth
 
 ci:
 	@passed=0; failed=0; \
@@ -321,10 +337,11 @@ SIGNOFF_OUT     = build/signoff
 SIGNOFF_THREADS = 6
 RECOVER_THREADS = 8
 SIGNOFF_FLAGS  ?=
-SIGNOFF_LEVELS = $(DESIGN) $(DESIGN)_recovered
+SIGNOFF_LEVELS = $(DESIGN) $(DESIGN)_recovered $(DESIGN)_eco1
 SIGNOFF_CHECKS = utilization floorplan-check xreset insertion-delay scan-shift \
                  vt-mix-closed vt-mix-recovered leakage-closed leakage-recovered slack-compare \
-                 views digests
+                 mutants eco1-xreset eco1-insertion-delay eco1-scan-shift eco1-vt-mix eco1-leakage \
+                 eco1-floorplan-check eco1-slack-compare views digests
 
 .PHONY: signoff $(addprefix signoff-own-,$(SIGNOFF_CHECKS))
 
@@ -338,18 +355,42 @@ signoff-own-vt-mix-recovered: ; $(MAKE) --no-print-directory vt-mix DB=$(RECOVER
 signoff-own-leakage-closed:   ; $(MAKE) --no-print-directory leakage DB=$(CLOSED)
 signoff-own-leakage-recovered:; $(MAKE) --no-print-directory leakage DB=$(RECOVERED)
 signoff-own-slack-compare:    ; $(MAKE) --no-print-directory slack-compare
+signoff-own-mutants:          ; $(MAKE) --no-print-directory mutants
+signoff-own-eco1-xreset:      ; $(MAKE) --no-print-directory eco1-tree && \
+                                $(MAKE) --no-print-directory xreset RTL_FILES="$(ECO1_RTL)" XRESET_DIR=$(ECO1_DIR)/xreset
+signoff-own-eco1-insertion-delay: ; $(MAKE) --no-print-directory insertion-delay CLOCK_DB=$(ECO1_DB)
+signoff-own-eco1-scan-shift:  ; $(MAKE) --no-print-directory scan-shift DB=$(ECO1_DB) SCAN_DIR=$(ECO1_DIR)/scan_shift
+signoff-own-eco1-vt-mix:      ; $(MAKE) --no-print-directory vt-mix DB=$(ECO1_DB)
+signoff-own-eco1-leakage:     ; $(MAKE) --no-print-directory leakage DB=$(ECO1_DB)
+signoff-own-eco1-floorplan-check: ; $(MAKE) --no-print-directory floorplan-check PLACED_DB=$(ECO1_DB)
+signoff-own-eco1-slack-compare: ; $(MAKE) --no-print-directory eco1-slack-compare
 signoff-own-views:            ; $(MAKE) --no-print-directory -j3 views && $(MAKE) --no-print-directory views-check
 signoff-own-digests:          ; $(MAKE) --no-print-directory digests
 
+# The closed level is signed off beside the recovery, the recovered level
+# after it beside the ECO, and the ECO level once the closed level is done,
+# so that no more than two sign-offs run at a time
 signoff:
 	$(MAKE) --no-print-directory final
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
 	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & \
-	$(MAKE) --no-print-directory recover THREADS=$(RECOVER_THREADS) RECOVER_SESSIONS=3 && \
+	    > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & closed=$$!; \
+	if $(MAKE) --no-print-directory recover THREADS=$(RECOVER_THREADS) RECOVER_SESSIONS=3; then \
 	    signoff run signoff/$(DESIGN)_recovered.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_OUT)/$(DESIGN)_recovered.log 2>&1; \
+	        > $(SIGNOFF_OUT)/$(DESIGN)_recovered.log 2>&1 & recovered=$$!; \
+	    $(MAKE) --no-print-directory eco1 > $(SIGNOFF_OUT)/eco1_build.log 2>&1 \
+	        || echo "SIGNOFF FAIL: make eco1 stopped ($(SIGNOFF_OUT)/eco1_build.log)" >> $(SIGNOFF_OUT)/$(DESIGN)_eco1.log; \
+	    wait $$closed; \
+	    if [ -s $(ECO1_DB) ] && [ -s $(ECO1_DIR)/8_eco1.gds ]; then \
+	        signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	            > $(SIGNOFF_OUT)/$(DESIGN)_eco1.log 2>&1; \
+	    fi; \
+	    wait $$recovered; \
+	else \
+	    echo "SIGNOFF FAIL: make recover stopped" > $(SIGNOFF_OUT)/$(DESIGN)_recovered.log; \
+	    echo "SIGNOFF FAIL: make recover stopped" > $(SIGNOFF_OUT)/$(DESIGN)_eco1.log; \
+	fi; \
 	wait
 	@for level in $(SIGNOFF_LEVELS); do \
 	    cat $(SIGNOFF_OUT)/$$level.log; \

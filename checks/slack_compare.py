@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# slack_compare.py                  Worst slack of the recovered level
+# slack_compare.py                  Worst slack of a level against its start
 # ==============================================================================
 
+import argparse
 import hashlib
 import json
 import os
@@ -54,30 +55,73 @@ def figures(report_path, database):
     return result
 
 
+# Items of the slack check that name one scene, for a loss to be traced
+def scene_items(report_path, mode, corner):
+    with open(report_path) as stream:
+        report = json.load(stream)
+    found = []
+    for check in report.get("checks", []):
+        if check.get("name") != "slack":
+            continue
+        for item in check.get("items", []):
+            text = json.dumps(item)
+            if mode in text and corner in text:
+                found.append(text)
+    return found
+
+
 signoff_dir = os.environ.get("SIGNOFF_OUT", "build/signoff")
 design = os.environ.get("DESIGN", "lochsa_sus")
-closed_db = os.environ.get("CLOSED", "build/lochsa_sus/6_final.odb")
-recovered_db = os.environ.get("RECOVERED", "build/lochsa_sus/7_recovered.odb")
+parser = argparse.ArgumentParser()
+parser.add_argument("--base", default=f"{design}={os.environ.get('CLOSED', 'build/lochsa_sus/6_final.odb')}",
+                    help="LEVEL=DATABASE that the level is held to")
+parser.add_argument("--level", default=f"{design}_recovered="
+                    f"{os.environ.get('RECOVERED', 'build/lochsa_sus/7_recovered.odb')}")
+parser.add_argument("--allowed-loss-ps", type=float, default=None,
+                    help="a scene may lose this much against the base, but none may go below zero")
+args = parser.parse_args()
+base_level, base_db = args.base.split("=", 1)
+level, level_db = args.level.split("=", 1)
 
-closed = figures(f"{signoff_dir}/{design}/report.json", closed_db)
-recovered = figures(f"{signoff_dir}/{design}_recovered/report.json", recovered_db)
+base = figures(f"{signoff_dir}/{base_level}/report.json", base_db)
+result_figures = figures(f"{signoff_dir}/{level}/report.json", level_db)
 
-print(f"Closed    {closed_db}, sign-off report {signoff_dir}/{design}/report.json")
-print(f"Recovered {recovered_db}, sign-off report {signoff_dir}/{design}_recovered/report.json")
-print(f"{'Mode':6} {'Corner':6} {'Setup (ps)':>12} {'Recovered':>12} "
-      f"{'Hold (ps)':>12} {'Recovered':>12}  Result")
+print(f"Base  {base_db}, sign-off report {signoff_dir}/{base_level}/report.json")
+print(f"Level {level_db}, sign-off report {signoff_dir}/{level}/report.json")
+print(f"{'Mode':6} {'Corner':6} {'Setup (ps)':>12} {'Level':>12} "
+      f"{'Hold (ps)':>12} {'Level':>12}  Result")
 losses = 0
+traced = []
 for mode in MODES:
     for corner in CORNERS:
-        setup_closed, hold_closed = closed[mode, corner]
-        setup, hold = recovered[mode, corner]
+        setup_base, hold_base = base[mode, corner]
+        setup, hold = result_figures[mode, corner]
         result = "pass"
-        if setup < setup_closed or hold < hold_closed:
-            result = "LOSS"
+        if args.allowed_loss_ps is None:
+            if setup < setup_base or hold < hold_base:
+                result = "LOSS"
+                losses += 1
+        elif setup < 0 or hold < 0:
+            result = "NEGATIVE"
             losses += 1
-        print(f"{mode:6} {corner:6} {setup_closed:12.3f} {setup:12.3f} "
-              f"{hold_closed:12.3f} {hold:12.3f}  {result}")
+        elif setup < setup_base - args.allowed_loss_ps or hold < hold_base - args.allowed_loss_ps:
+            result = f"loses over {args.allowed_loss_ps:g} ps"
+            traced.append((mode, corner))
+        print(f"{mode:6} {corner:6} {setup_base:12.3f} {setup:12.3f} "
+              f"{hold_base:12.3f} {hold:12.3f}  {result}")
+
+for mode, corner in traced:
+    items = scene_items(f"{signoff_dir}/{level}/report.json", mode, corner)
+    if not items:
+        fail(f"{mode} at {corner} loses over {args.allowed_loss_ps:g} ps and its report gives no path")
+    print(f"{mode} {corner}:")
+    for text in items:
+        print(f"  {text}")
 
 if losses:
     fail(f"{losses} of {len(MODES) * len(CORNERS)} scenes lose worst slack")
-print("SLACK COMPARE PASS: no scene loses worst setup or hold slack")
+if args.allowed_loss_ps is None:
+    print("SLACK COMPARE PASS: no scene loses worst setup or hold slack")
+else:
+    print(f"SLACK COMPARE PASS: no scene below zero, {len(traced)} losing over "
+          f"{args.allowed_loss_ps:g} ps, each with its paths above")

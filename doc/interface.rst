@@ -130,7 +130,8 @@ malformed packet delivered are written into the pending configuration but are
 never used, because every group is refused until a well-formed packet rewrites
 all nine beats. Threshold, layer count and cap enable are taken only from
 beat 8 of a well-formed packet, so a malformed packet leaves all three as they
-were.
+were. A channel packet whose first beat follows beat 8 in the next cycle
+already takes the new values.
 
 2.4 Flow control
 ----------------
@@ -265,7 +266,8 @@ caps, or one capped and one not                group, and each group ends at its
 Malformed configuration packet with bit 20     The cap enable keeps its value, as do T and
 of beat 8 set or clear                         L. The configuration error then refuses every
                                                group until a well-formed packet, which sets
-                                               the cap enable from its own bit 20
+                                               the cap enable from its own bit 20, so the
+                                               value kept is never seen at the ports
 Refused group (malformed, or arrived while     Not selected. G has no effect, and the result
 the configuration error stood) with the cap    is the single flagged beat of section 3.1
 enabled

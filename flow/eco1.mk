@@ -20,7 +20,8 @@ ECO1_CHANGED    = u_loader\.set_layers_q\[\d\].*
 ECO1_CLOCK_FROM = u_loader\.u_config\.layers_q\[0\].*
 export ECO1_PREFIX     = eco1_
 
-.PHONY: eco1 eco1-tree eco1-synth eco1-record
+.PHONY: eco1 eco1-tree eco1-synth eco1-record eco1-model-test eco1-function-signoff eco1-early \
+        eco1-slack-compare
 
 eco1:       $(ECO1_DB) $(ECO1_DIR)/reports/eco1_record.txt
 eco1-tree:  $(ECO1_SRC)/.patched
@@ -58,10 +59,12 @@ $(ECO1_SRC)/.patched: $(ECO1_STAMPS)/tree.sum
 	if [ $$status -ne 0 ] || grep -q -E 'offset|fuzz|FAILED|rej' $(ECO1_DIR)/patch.log; then \
 	    echo "$(ECO1_PATCH) does not apply cleanly"; exit 1; \
 	fi
-	touch $@
+	cp $< $@
+
+$(ECO1_RTL): $(ECO1_SRC)/.patched ;
 
 # The frozen synthesis script and settings, on the patched RTL
-$(ECO1_STAMPS)/synth.sum: $(ECO1_SRC)/.patched flow/synth.tcl flow/settings.mk
+$(ECO1_STAMPS)/synth.sum: $(ECO1_RTL) flow/synth.tcl flow/settings.mk
 $(ECO1_DIR)/1_synth.v: $(ECO1_STAMPS)/synth.sum
 	@mkdir -p $(ECO1_LOGS) $(ECO1_DIR)/reports
 	@echo "$(ECO1) synth"
@@ -95,3 +98,42 @@ $(ECO1_DB): $(ECO1_STAMPS)/finish.sum
 	$(call eco1_stage,eco1_finish,$@)
 
 $(ECO1_DIR)/8_eco1.spef $(ECO1_DIR)/8_eco1.gds: $(ECO1_DB) ;
+
+# ------------------------------------------------------------------------------
+# Record
+# ------------------------------------------------------------------------------
+
+# The new paths' slack in each mode at SS and FF, one session a scene as
+# sign-off times them, and the ECO's counts
+ECO1_SCENES = func_ss func_ff shift_ss shift_ff
+
+$(ECO1_DIR)/reports/eco1_record.txt: $(ECO1_DB) $(ECO1_DIR)/8_eco1.spef flow/eco1_paths.tcl \
+                                     flow/eco1_record.py $(TIMING_LIBS)
+	@for scene in $(ECO1_SCENES); do \
+	    mode=$${scene%_*}; corner=$${scene#*_}; \
+	    SCENE_MODE=$$mode SCENE_CORNER=$$corner $(OPENROAD) flow/eco1_paths.tcl \
+	        > $(ECO1_LOGS)/eco1_paths_$$scene.log 2>&1 || { tail -n 20 $(ECO1_LOGS)/eco1_paths_$$scene.log; exit 1; }; \
+	done
+	python3 flow/eco1_record.py
+
+eco1-record: $(ECO1_DIR)/reports/eco1_record.txt
+
+# ------------------------------------------------------------------------------
+# Function, constraints and slack of the level
+# ------------------------------------------------------------------------------
+
+eco1-function-signoff: $(ECO1_SRC)/.patched
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(ECO1_DIR)/signoff-function
+
+eco1-model-test: $(ECO1_SRC)/.patched
+	python3 $(ECO1_SRC)/model/test_model.py
+
+eco1-early: $(ECO1_DIR)/1_synth.v
+	signoff run signoff/$(DESIGN)_eco1.toml --early $< --out $(ECO1_DIR)/early -j $(THREADS)
+
+# The ECO database against the recovered one: no scene below zero, and a
+# scene that loses more than 2 ps shown with its worst path
+eco1-slack-compare: $(RECOVERED) $(ECO1_DB)
+	SIGNOFF_OUT=$(SIGNOFF_OUT) python3 checks/slack_compare.py \
+	    --base $(DESIGN)_recovered=$(RECOVERED) --level $(DESIGN)_eco1=$(ECO1_DB) --allowed-loss-ps 2
