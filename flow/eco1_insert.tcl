@@ -313,86 +313,111 @@ puts $report "scan enable net [$best_enable getName]"
 # Placement beside the loads
 # ------------------------------------------------------------------------------
 
+# A new cell takes the place of whole fill cells in a run of fill, with at
+# least one fill cell left on each side, so that it abuts no cell of the
+# release. Most fill is two sites wide and most cells are an odd number of
+# sites, so a place one site wider than the cell also serves: its first fill
+# cell shrinks in place to the one-site fill, and the cell takes the rest.
+# Of such places, the one nearest to the cell's first location wins. No fill
+# cell moves and none is added.
 set site_width [[lindex [$block getRows] 0] getSpacing]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Fill is taken out round each new cell only, the new cells are legalized
-# with every other cell locked, and the fill that they leave clear goes back
-# under its own name and place. filler_placement closes the remaining gaps.
-proc place_new {cells locations} {
-    set block [ord::get_db_block]
-    set reach_x [expr {4 * $::site_width}]
-    set reach_y $::row_height
+# Runs of abutting fill cells in each row, west to east, as lists of
+# {x0 x1 inst}
+proc fill_runs {} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_fill $inst]} {
+            set box [$inst getBBox]
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+        }
+    }
+    set runs {}
+    foreach y [dict keys $rows] {
+        set run {}
+        foreach fill [lsort -integer -index 0 [dict get $rows $y]] {
+            if {[llength $run] && [lindex $run end 1] != [lindex $fill 0]} {
+                dict lappend runs $y $run
+                set run {}
+            }
+            lappend run $fill
+        }
+        if {[llength $run]} {
+            dict lappend runs $y $run
+        }
+    }
+    return $runs
+}
 
-    set windows {}
+proc place_new {cells locations} {
+    set runs [fill_runs]
+    set removed 0
     foreach inst $cells {
         lassign [dict get $locations [$inst getName]] x y
         set width [[$inst getMaster] getWidth]
-        set x [expr {$x - $width / 2}]
-        set y [expr {($y / $::row_height) * $::row_height}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        lappend windows [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] \
-            [expr {$x + $width + $reach_x}] [expr {$y + 2 * $reach_y}]]
-    }
-
-    set removed {}
-    foreach inst [$block getInsts] {
-        if {![is_fill $inst]} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach window $windows {
-            lassign $window x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                lappend removed [list [$inst getName] [[$inst getMaster] getName] \
-                    [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-                odb::dbInst_destroy $inst
-                break
+        set best {}
+        foreach row_y [dict keys $runs] {
+            set dy [expr {abs($row_y + $::row_height / 2 - $y)}]
+            if {$dy > 100 * $::row_height || ([llength $best] && $dy >= [lindex $best 0])} {
+                continue
+            }
+            set index 0
+            foreach run [dict get $runs $row_y] {
+                set count [llength $run]
+                for {set first 1} {$first < $count - 1} {incr first} {
+                    set x0 [lindex $run $first 0]
+                    set shrink [expr {[lindex $run $first 1] - $x0 == 2 * $::site_width}]
+                    for {set last $first} {$last < $count - 1} {incr last} {
+                        set span [expr {[lindex $run $last 1] - $x0}]
+                        if {$span == $width || ($shrink && $span == $width + $::site_width)} {
+                            set cost [expr {$dy + abs($x0 + $span - $width / 2 - $x)}]
+                            if {![llength $best] || $cost < [lindex $best 0]} {
+                                set best [list $cost $row_y $index $first $last [expr {$span - $width}]]
+                            }
+                        }
+                        if {$span >= $width} {
+                            break
+                        }
+                    }
+                }
+                incr index
             }
         }
-    }
-
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {$inst ni $cells && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        if {![llength $best]} {
+            error "no run of fill takes [$inst getName] near ($x, $y)"
         }
-    }
-    set_placement_padding -instances [get_cells [lmap inst $cells {$inst getName}]] -left 1 -right 1
-    detailed_placement
-    foreach inst $locked {
+        lassign $best cost row_y index first last spare
+        set row_runs [dict get $runs $row_y]
+        set run [lindex $row_runs $index]
+        set orient [[lindex $run $first 2] getOrient]
+        set x_start [lindex $run $first 0]
+        if {$spare} {
+            set fill [lindex $run $first 2]
+            regsub {^FILLER_} [[$fill getMaster] getName] FILLERxp5_ narrow
+            $fill swapMaster [[ord::get_db] findMaster $narrow]
+            lappend ::shrunk_fill [$fill getName]
+            set x_start [expr {$x_start + $::site_width}]
+            incr first
+        }
+        $inst setOrient $orient
+        $inst setLocation $x_start $row_y
         $inst setPlacementStatus PLACED
-    }
-
-    set restored 0
-    foreach fill $removed {
-        lassign $fill name master location orient status
-        set cell [[ord::get_db] findMaster $master]
-        lassign $location x y
-        set x1 [expr {$x + [$cell getWidth]}]
-        set y1 [expr {$y + [$cell getHeight]}]
-        set clear 1
-        foreach inst $cells {
-            set box [$inst getBBox]
-            if {[$box xMax] > $x && [$box xMin] < $x1 && [$box yMax] > $y && [$box yMin] < $y1} {
-                set clear 0
-                break
-            }
+        for {set fill $first} {$fill <= $last} {incr fill} {
+            lappend ::removed_fill [[lindex $run $fill 2] getName]
+            odb::dbInst_destroy [lindex $run $fill 2]
+            incr removed
         }
-        if {$clear} {
-            set inst [odb::dbInst_create $block $cell $name]
-            $inst setOrient $orient
-            $inst setLocation $x $y
-            $inst setPlacementStatus $status
-            incr restored
-        }
+        set row_runs [lreplace $row_runs $index $index \
+            [lrange $run 0 [expr {$first - 1}]] [lrange $run [expr {$last + 1}] end]]
+        dict set runs $row_y $row_runs
     }
-    filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
-    puts $::report "placed [llength $cells] cells: [llength $removed] fill cells taken out, $restored put back"
+    puts $::report "placed [llength $cells] cells on the sites of $removed fill cells,\
+        [llength $::shrunk_fill] fill cells shrunk so far"
 }
 
+set removed_fill {}
+set shrunk_fill  {}
 place_new $new_cells $location
 
 # ------------------------------------------------------------------------------
@@ -572,6 +597,10 @@ set file [open $eco_dir/eco1_cells.txt w]
 foreach inst [concat $new_cells $buffers] {
     puts $file "[$inst getName] [[$inst getMaster] getName]"
 }
+close $file
+set file [open $eco_dir/eco1_fill.txt w]
+puts $file [join [concat [lmap name $removed_fill {list removed $name}] \
+                         [lmap name $shrunk_fill {list shrunk $name}]] \n]
 close $file
 set file [open $eco_dir/eco1_swept.txt w]
 puts $file [join [lmap cell $swept {join $cell " "}] \n]
