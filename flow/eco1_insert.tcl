@@ -545,14 +545,27 @@ foreach inst [$block getInsts] {
 }
 puts $report "repair buffers: [llength $buffers]"
 
-# No cell of the release may change master or place
+# No cell of the release may change master or place. A fill cell may only
+# be taken out under a new cell or shrunk in place, and a logic cell only
+# swept with the old cones.
 proc check_release {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $::before $name] && ![is_fill $inst] &&
-            [dict get $::before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            error "cell $name of the release changed: [dict get $::before $name] to\
-                [[$inst getMaster] getName] [$inst getLocation]"
+    set block [ord::get_db_block]
+    set gone [concat $::removed_fill [lmap cell $::swept {lindex $cell 0}]]
+    dict for {name state} $::before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            if {$name ni $gone} {
+                error "cell $name of the release is gone"
+            }
+            continue
+        }
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {$name in $::shrunk_fill} {
+            regsub {^FILLER_} [lindex $state 0] FILLERxp5_ narrow
+            set state [list $narrow [lindex $state 1]]
+        }
+        if {$now ne $state} {
+            error "cell $name of the release changed: $state to $now"
         }
     }
 }
