@@ -18,7 +18,7 @@ export ECO1_DIR
 ECO1_CHANGED    = u_loader\.set_layers_q\[\d\].*
 # The new flop's clock is the leaf net of this register
 ECO1_CLOCK_FROM = u_loader\.u_config\.layers_q\[0\].*
-export ECO1_PREFIX     = eco1_
+ECO1_PREFIX     = eco1_
 
 .PHONY: eco1 eco1-tree eco1-synth eco1-record eco1-model-test eco1-function-signoff eco1-early \
         eco1-slack-compare

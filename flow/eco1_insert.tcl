@@ -9,16 +9,13 @@ source flow/corners.tcl
 suppress_message STA 1111
 
 set eco_dir $::env(ECO1_DIR)
-set prefix  $::env(ECO1_PREFIX)
 
 set ::clock_tree_built 1
 read_stage 7_recovered.odb
 read_spef -corner ss $::env(RESULTS)/7_recovered.spef
 read_spef -corner ff $::env(RESULTS)/7_recovered.spef
 
-set db     [ord::get_db]
 set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
 set report [open $eco_dir/reports/eco1_insert.txt w]
 
 source $eco_dir/eco1_cone.tcl
@@ -116,6 +113,9 @@ set new_nets  {}
 
 proc new_net {name} {
     set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && $net ni $::new_nets} {
+        error "net $name is already in the release"
+    }
     if {$net eq "NULL"} {
         set net [odb::dbNet_create [ord::get_db_block] $name]
         lappend ::new_nets $net
@@ -256,8 +256,14 @@ proc sweep {net} {
     }
     set inputs {}
     foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs [$iterm getNet]
+        set other [$iterm getNet]
+        if {$other eq "NULL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lappend inputs $other
+        } elseif {$other ne $net && [llength [input_iterms $other]]} {
+            return
         }
     }
     lappend ::swept [list [$driver getName] [[$driver getMaster] getName]]
