@@ -367,9 +367,10 @@ signoff-own-eco1-slack-compare: ; $(MAKE) --no-print-directory eco1-slack-compar
 signoff-own-views:            ; $(MAKE) --no-print-directory -j3 views && $(MAKE) --no-print-directory views-check
 signoff-own-digests:          ; $(MAKE) --no-print-directory digests
 
-# The closed level is signed off beside the recovery, the recovered level
-# after it beside the ECO, and the ECO level once the closed level is done,
-# so that no more than two sign-offs run at a time
+# The closed level is signed off beside the recovery and then beside the
+# ECO, and the recovered and ECO levels side by side after them, so that no
+# more than two sign-offs, or one beside the ECO's detailed route (17 GB),
+# run at a time
 signoff:
 	$(MAKE) --no-print-directory final
 	@mkdir -p $(SIGNOFF_OUT)
@@ -377,10 +378,10 @@ signoff:
 	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & closed=$$!; \
 	if $(MAKE) --no-print-directory recover THREADS=$(RECOVER_THREADS) RECOVER_SESSIONS=3; then \
+	    $(MAKE) --no-print-directory eco1 > $(SIGNOFF_OUT)/eco1_build.log 2>&1 \
+	        || echo "SIGNOFF FAIL: make eco1 stopped ($(SIGNOFF_OUT)/eco1_build.log)" > $(SIGNOFF_OUT)/$(DESIGN)_eco1.log; \
 	    signoff run signoff/$(DESIGN)_recovered.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	        > $(SIGNOFF_OUT)/$(DESIGN)_recovered.log 2>&1 & recovered=$$!; \
-	    $(MAKE) --no-print-directory eco1 > $(SIGNOFF_OUT)/eco1_build.log 2>&1 \
-	        || echo "SIGNOFF FAIL: make eco1 stopped ($(SIGNOFF_OUT)/eco1_build.log)" >> $(SIGNOFF_OUT)/$(DESIGN)_eco1.log; \
 	    wait $$closed; \
 	    if [ -s $(ECO1_DB) ] && [ -s $(ECO1_DIR)/8_eco1.gds ]; then \
 	        signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
