@@ -407,8 +407,7 @@ signoff:
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@! grep -q -v -E ': (PASS|SIGNOFF PASS|SIGNOFF OPEN)$$' $(SIGNOFF_OUT)/summary.txt
 
-# Hand-off views of the recovered database
-include flow/views.mk
-
-# Layer cap change as an ECO on the recovered database
+# Layer cap change as an ECO on the recovered database, and the hand-off
+# views of the ECO database
 include flow/eco1.mk
+include flow/views.mk

@@ -55,19 +55,13 @@ def figures(report_path, database):
     return result
 
 
-# Items of the slack check that name one scene, for a loss to be traced
+# Setup and hold items of the slack check in one scene, with their paths
 def scene_items(report_path, mode, corner):
     with open(report_path) as stream:
         report = json.load(stream)
-    found = []
-    for check in report.get("checks", []):
-        if check.get("name") != "slack":
-            continue
-        for item in check.get("items", []):
-            text = json.dumps(item)
-            if mode in text and corner in text:
-                found.append(text)
-    return found
+    items = report.get("checks", {}).get("slack", {}).get("items", [])
+    return [f"{item['name']}: {item['text']}" for item in items
+            if item.get("name") in (f"setup/{mode}/{corner}", f"hold/{mode}/{corner}")]
 
 
 signoff_dir = os.environ.get("SIGNOFF_OUT", "build/signoff")

@@ -1,29 +1,29 @@
 name,figure,value
 lochsa_sus,bench_selection_cycles,17821
-lochsa_sus,cell_area_um2,16060.6
+lochsa_sus,cell_area_um2,16060.2
 lochsa_sus,core_area_um2,53239.3
 lochsa_sus,die_area_um2,55294.3
 lochsa_sus,die_aspect,1.50042
 lochsa_sus,excepted_endpoints,0
 lochsa_sus,exceptions,3
-lochsa_sus,hold_slack_ns,0.005009
+lochsa_sus,hold_slack_ns,0.005047
 lochsa_sus,period_ns,1.25
-lochsa_sus,power_mw,59.2153
-lochsa_sus,setup_slack_ns,0.007461
+lochsa_sus,power_mw,59.2124
+lochsa_sus,setup_slack_ns,0.005353
 lochsa_sus,synth_cells,101810
 lochsa_sus,timed_endpoints,55969
-lochsa_sus,wire_length_um,687155
+lochsa_sus,wire_length_um,687101
 lochsa_sus_recovered,bench_selection_cycles,17821
-lochsa_sus_recovered,cell_area_um2,16060.6
+lochsa_sus_recovered,cell_area_um2,16060.2
 lochsa_sus_recovered,core_area_um2,53239.3
 lochsa_sus_recovered,die_area_um2,55294.3
 lochsa_sus_recovered,die_aspect,1.50042
 lochsa_sus_recovered,excepted_endpoints,0
 lochsa_sus_recovered,exceptions,3
-lochsa_sus_recovered,hold_slack_ns,0.005009
+lochsa_sus_recovered,hold_slack_ns,0.005047
 lochsa_sus_recovered,period_ns,1.25
-lochsa_sus_recovered,power_mw,59.1662
-lochsa_sus_recovered,setup_slack_ns,0.007462
+lochsa_sus_recovered,power_mw,59.1607
+lochsa_sus_recovered,setup_slack_ns,0.005412
 lochsa_sus_recovered,synth_cells,101810
 lochsa_sus_recovered,timed_endpoints,55969
-lochsa_sus_recovered,wire_length_um,687155
+lochsa_sus_recovered,wire_length_um,687101
