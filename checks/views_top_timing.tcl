@@ -5,33 +5,11 @@
 suppress_message STA 1212
 
 source flow/views_common.tcl
+source checks/views_top_common.tcl
 
-set top_dir [expr {[info exists ::env(VIEWS_TOP)] ? $::env(VIEWS_TOP) : "build/views_top"}]
-set top     views_top
-set corner  [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
-set result  $top_dir/timing_$corner.txt
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
+set result $top_dir/timing_$corner.txt
 file delete $result
-
-# Block pins that the func model leaves without an arc
-set untimed_reasons {
-    scan_enable       "held at 0 in the func mode"
-    m_axis_tdata[62]  "tied low"
-    m_axis_tdata[63]  "tied low"
-}
-
-set group_order {
-    {s_axis inputs} s_axis_tready {m_axis outputs} m_axis_tready rst_n scan_enable scan_in scan_out
-}
-
-proc read_text {name} {
-    if {![file readable $name] || [file size $name] == 0} {
-        error "$name is missing or empty"
-    }
-    set file [open $name]
-    set text [read $file]
-    close $file
-    return $text
-}
 
 # Pins of a Liberty model, name to text
 proc model_pins {name} {
@@ -57,34 +35,53 @@ proc table_value {axis values load} {
     return [expr {$y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
 }
 
-proc timed {slack} {
-    return [expr {[string is double -strict $slack] && abs($slack) < 1e29}]
-}
-
 proc report_path {args} {
-    utl::redirectStringBegin
-    report_checks {*}$args -format full_clock_expanded -fields {cap} -digits 3
-    set text [utl::redirectStringEnd]
+    set text [path_text {*}$args]
     puts -nonewline $text
     return $text
 }
 
-proc group_of {pin} {
-    set base [regsub {\[\d+\]$} $pin {}]
-    if {$base in {s_axis_tready m_axis_tready rst_n scan_enable scan_in scan_out}} {
-        return $base
+# Setup and hold slack of every signal pin of the block
+proc pin_slacks {u_block} {
+    set groups     {}
+    set worst      {}
+    set untimed    {}
+    set partly     {}
+    set directions {}
+    set slacks     {}
+    foreach iterm [$u_block getITerms] {
+        set mterm [$iterm getMTerm]
+        set name  [$mterm getName]
+        if {[$mterm getSigType] ne "SIGNAL" || $name eq "clk"} {
+            continue
+        }
+        dict set directions $name [string tolower [$mterm getIoType]]
+        set pin   [get_pins u_block/$name]
+        set setup [get_property $pin slack_max]
+        set hold  [get_property $pin slack_min]
+        set group [group_of $name]
+        dict set slacks $name [list $setup $hold]
+        dict incr groups $group
+        if {![timed $setup] && ![timed $hold]} {
+            lappend untimed $name
+        } elseif {![timed $setup] || ![timed $hold]} {
+            lappend partly "$name (setup $setup, hold $hold)"
+        } else {
+            foreach {check slack} [list setup $setup hold $hold] {
+                if {![dict exists $worst $group $check] || $slack < [lindex [dict get $worst $group $check] 0]} {
+                    dict set worst $group $check [list $slack $name]
+                }
+            }
+        }
     }
-    return [expr {[string match s_axis_* $base] ? "s_axis inputs" : "m_axis outputs"}]
+    return [list $directions $groups $worst $untimed $partly $slacks]
 }
 
 try {
     if {$corner ni $corners} {
         error "unknown corner '$corner'"
     }
-    if {![info exists ::env(VIEWS_TOP_MEAN_PS)] || ![dict exists $::env(VIEWS_TOP_MEAN_PS) $corner]} {
-        error "no mean clock arrival for $corner in VIEWS_TOP_MEAN_PS"
-    }
-    set mean [dict get $::env(VIEWS_TOP_MEAN_PS) $corner]
+    set mean [budget_mean $corner]
 
     # --------------------------------------------------------------------------
     # Models
@@ -187,35 +184,7 @@ try {
     # Slack of every block pin
     # --------------------------------------------------------------------------
 
-    set groups  {}
-    set worst   {}
-    set untimed {}
-    set partly  {}
-    set directions {}
-    foreach iterm [$u_block getITerms] {
-        set mterm [$iterm getMTerm]
-        set name  [$mterm getName]
-        if {[$mterm getSigType] ne "SIGNAL" || $name eq "clk"} {
-            continue
-        }
-        dict set directions $name [string tolower [$mterm getIoType]]
-        set pin   [get_pins u_block/$name]
-        set setup [get_property $pin slack_max]
-        set hold  [get_property $pin slack_min]
-        set group [group_of $name]
-        dict incr groups $group
-        if {![timed $setup] && ![timed $hold]} {
-            lappend untimed $name
-        } elseif {![timed $setup] || ![timed $hold]} {
-            lappend partly "$name (setup $setup, hold $hold)"
-        } else {
-            foreach {check slack} [list setup $setup hold $hold] {
-                if {![dict exists $worst $group $check] || $slack < [lindex [dict get $worst $group $check] 0]} {
-                    dict set worst $group $check [list $slack $name]
-                }
-            }
-        }
-    }
+    lassign [pin_slacks $u_block] directions groups worst untimed partly slacks
 
     # --------------------------------------------------------------------------
     # Clock arrivals on the worst paths

@@ -17,9 +17,13 @@ VIEWS_EARLY   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner)_e
 VIEWS_SPEFS   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 VIEWS_SDCS    = $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
+# Insertion delay report of the views' database at one corner
+views_insertion = $(REPORTS)/insertion_delay_$(notdir $(basename $(VIEWS_DB)))_$(1).txt
+VIEWS_INSERTION = $(foreach corner,$(VIEWS_CORNERS),$(call views_insertion,$(corner)))
+
 .PHONY: views views-check
 
-views: $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_SPEFS) $(VIEWS_SDCS)
+views: $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_INSERTION)
 
 # One OpenROAD session with its log and run time
 define views_session
@@ -68,6 +72,16 @@ $(VIEWS_SDCS): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_sd
 	$(call views_session,sdc_$*,VIEW_MODE=$*,flow/views_sdc.tcl)
 
 # ------------------------------------------------------------------------------
+# Insertion delay
+# ------------------------------------------------------------------------------
+
+# The trial top clocks its registers at the mean clock arrival that these
+# reports give, so they are made from the views' own database
+$(VIEWS_INSERTION): $(call views_insertion,%): $(VIEWS_DB) checks/insertion_delay.tcl flow/load.tcl \
+                                                $(FLOW_SDC) $(RC_TCL) flow/settings_route.mk
+	$(call views_session,insertion_delay_$*,CLOCK_DB=$(VIEWS_DB) INSERTION_CORNER=$*,checks/insertion_delay.tcl)
+
+# ------------------------------------------------------------------------------
 # Check
 # ------------------------------------------------------------------------------
 
@@ -99,17 +113,18 @@ views-check:
 VIEWS_TOP     ?= build/views_top
 VIEWS_TOP_LEF ?= $(VIEWS)/$(DESIGN).lef
 
-# Mean clock arrival at the block's registers, which the port budgets count
-# from (doc/integration.rst, section 4)
-VIEWS_TOP_MEAN_PS = ss 269.4 tt 205.8 ff 170.6
+# Reports that give the mean clock arrival at the block's registers, which
+# the port budgets count from (doc/integration.rst, section 4)
+VIEWS_TOP_INSERTION = $(foreach corner,$(VIEWS_CORNERS),$(corner) $(call views_insertion,$(corner)))
 
-export VIEWS_TOP VIEWS_TOP_LEF VIEWS_TOP_MEAN_PS
+export VIEWS_TOP VIEWS_TOP_LEF VIEWS_TOP_INSERTION
 
 .PHONY: views-top
 
-# A fixture of the view check, built from the views as they stand, so that a
-# missing view fails instead of being built. The route session stops the
-# target on a failure; the corners' timing sessions and the verdict all run.
+# A fixture of the view check, built from the views and reports as they
+# stand, so that a missing one fails instead of being built. The route
+# session stops the target on a failure; the corners' timing sessions and
+# the verdict all run.
 views-top:
 	@mkdir -p $(VIEWS_TOP)/logs
 	@rm -f $(VIEWS_TOP)/logs/times.txt $(VIEWS_TOP)/route.txt $(VIEWS_TOP)/timing_*.txt
