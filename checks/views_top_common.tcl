@@ -72,6 +72,38 @@ proc budget_mean {corner} {
 }
 
 # ------------------------------------------------------------------------------
+# Margins
+# ------------------------------------------------------------------------------
+
+# Clock uncertainty of the func clock in the specification's limits, in ps
+proc clock_uncertainty {} {
+    set name [expr {[info exists ::env(VIEWS_TOP_LIMITS)] ? $::env(VIEWS_TOP_LIMITS) : "signoff/lochsa_sus_recovered.limits.toml"}]
+    set text [read_text $name]
+    foreach table [lrange [split [string map {"\[\[timing.clock\]\]" \x01} $text] \x01] 1 end] {
+        set table [lindex [split [string map {"\n\[" \x02} $table] \x02] 0]
+        if {[regexp {\mname\s*=\s*"clk"} $table]
+            && [regexp {\mmodes\s*=\s*\[[^\]]*"func"} $table]
+            && [regexp {\muncertainty_ns\s*=\s*\[\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]} $table -> hold setup]} {
+            return [dict create hold [expr {$hold * 1000.0}] setup [expr {$setup * 1000.0}]]
+        }
+    }
+    error "$name: no uncertainty_ns for the func clock clk"
+}
+
+# Sign-off's OCV derate and the limits' uncertainty, the same in the model
+# and the flat runs
+proc apply_margins {} {
+    set margins [dict merge {early 0.95 late 1.05} [clock_uncertainty]]
+    foreach kind {cell_delay net_delay} {
+        set_timing_derate -early [dict get $margins early] -$kind
+        set_timing_derate -late  [dict get $margins late] -$kind
+    }
+    set_clock_uncertainty -setup [dict get $margins setup] [get_clocks clk]
+    set_clock_uncertainty -hold  [dict get $margins hold] [get_clocks clk]
+    return $margins
+}
+
+# ------------------------------------------------------------------------------
 # Path reports
 # ------------------------------------------------------------------------------
 

@@ -184,6 +184,8 @@ try {
     # Slack of every block pin
     # --------------------------------------------------------------------------
 
+    # The clock arrivals below are read before the margins are set, so that
+    # the report's arcs and latencies are the model's own
     lassign [pin_slacks $u_block] directions groups worst untimed partly slacks
 
     # --------------------------------------------------------------------------
@@ -250,6 +252,16 @@ try {
             }
         }
     }
+
+    # --------------------------------------------------------------------------
+    # Margins
+    # --------------------------------------------------------------------------
+
+    set margins [apply_margins]
+    puts [format "%s: OCV derate %.2f early and %.2f late on cells and nets, uncertainty %.1f ps setup and %.1f ps hold" \
+        [string toupper $corner] [dict get $margins early] [dict get $margins late] \
+        [dict get $margins setup] [dict get $margins hold]]
+    lassign [pin_slacks $u_block] directions groups worst untimed partly slacks
 
     # --------------------------------------------------------------------------
     # Table

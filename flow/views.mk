@@ -110,14 +110,15 @@ views-check:
 # Trial top
 # ------------------------------------------------------------------------------
 
-VIEWS_TOP     ?= build/views_top
-VIEWS_TOP_LEF ?= $(VIEWS)/$(DESIGN).lef
+VIEWS_TOP        ?= build/views_top
+VIEWS_TOP_LEF    ?= $(VIEWS)/$(DESIGN).lef
+VIEWS_TOP_LIMITS ?= signoff/$(DESIGN)_recovered.limits.toml
 
 # Reports that give the mean clock arrival at the block's registers, which
 # the port budgets count from (doc/integration.rst, section 4)
 VIEWS_TOP_INSERTION = $(foreach corner,$(VIEWS_CORNERS),$(corner) $(call views_insertion,$(corner)))
 
-export VIEWS_TOP VIEWS_TOP_LEF VIEWS_TOP_INSERTION
+export VIEWS_TOP VIEWS_TOP_LEF VIEWS_TOP_LIMITS VIEWS_TOP_INSERTION
 
 .PHONY: views-top
 
