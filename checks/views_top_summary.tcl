@@ -126,6 +126,90 @@ if {[dict size $untimed]} {
 }
 
 # ------------------------------------------------------------------------------
+# Flat timing against the model
+# ------------------------------------------------------------------------------
+
+set flat_runs [expr {[info exists ::env(VIEWS_TOP_FLAT)] ? $::env(VIEWS_TOP_FLAT) : "ss:setup ff:hold"}]
+set flat_rows   {}
+set fault_count 0
+set tolerance   ?
+foreach run $flat_runs {
+    lassign [split $run :] corner check
+    set name $top_dir/flat_$corner.txt
+    set label "[string toupper $corner] $check"
+    if {[catch {read_lines $name} lines]} {
+        lappend failures "$label flat: $lines"
+        continue
+    }
+    if {[lindex $lines end] ne "pass"} {
+        set last [lindex $lines end]
+        lappend failures "$label flat: [expr {[lindex $last 0] eq "fail" ? [lindex $last 1] : "no verdict in $name"}]"
+    }
+    foreach line [lrange $lines 0 end-1] {
+        switch [lindex $line 0] {
+            check {
+                lassign $line - held tolerance
+                if {$held ne $check} {
+                    lappend failures "$name holds $held, not $check"
+                }
+            }
+            group {
+                lassign $line - group pins timed model flat excess
+                dict set flat_rows $group pins $pins
+                dict set flat_rows $group $run [list $model $flat]
+            }
+            fault {
+                incr fault_count
+            }
+            untimed - fail {}
+            default {
+                lappend failures "$label flat: unparsed line in $name: $line"
+            }
+        }
+    }
+}
+
+set header [format "%-16s %5s" "Port group" Pins]
+foreach run $flat_runs {
+    lassign [split $run :] corner check
+    set label "[string toupper $corner] $check"
+    append header [format " %14s %14s" "$label model" "$label flat"]
+}
+puts "\nWorst slack of the port paths through the model and flat, ps"
+puts $header
+dict for {group entry} $flat_rows {
+    set row [format "%-16s %5d" $group [dict get $entry pins]]
+    foreach run $flat_runs {
+        if {![dict exists $entry $run]} {
+            append row [format " %14s %14s" ? ?]
+            continue
+        }
+        foreach slack [dict get $entry $run] {
+            if {$slack eq "-"} {
+                append row [format " %14s" -]
+            } else {
+                append row [format " %14.1f" $slack]
+            }
+        }
+    }
+    puts $row
+}
+if {$fault_count} {
+    puts "$fault_count port paths more than $tolerance ps better through the model than flat ($top_dir/flat_*_faults.txt)"
+}
+
+# ------------------------------------------------------------------------------
+# Build
+# ------------------------------------------------------------------------------
+
+set commit [expr {[catch {exec git describe --always --dirty} text] ? "unknown" : $text}]
+if {[catch {lindex [exec sha256sum $database] 0} digest]} {
+    lappend failures "no digest of $database: $digest"
+    set digest unknown
+}
+puts "\nBuild: commit $commit, $database sha256 [string range $digest 0 15]"
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
@@ -133,7 +217,8 @@ if {[llength $failures]} {
     puts "VIEWS TOP FAIL: [join $failures {; }]"
     exit 1
 }
-puts [format "VIEWS TOP PASS: %s, %d block pins routed, none through an obstruction, 0 violations; %d port paths met at %s (worst setup %.1f ps at %s, worst hold %.1f ps at %s); %d pins without an arc untimed" \
+puts [format "VIEWS TOP PASS: %s, %d block pins routed, none through an obstruction, 0 violations; %d port paths met at %s (worst setup %.1f ps at %s, worst hold %.1f ps at %s); %d pins without an arc untimed; flat %s within the tolerance of the model" \
     [dict get $route abstract] [dict get $route pins] $timed_total [join [lmap corner $corners {string toupper $corner}] {, }] \
     [lindex $worst_setup 0] [string toupper [lindex $worst_setup 1]] \
-    [lindex $worst_hold 0] [string toupper [lindex $worst_hold 1]] [dict size $untimed]]
+    [lindex $worst_hold 0] [string toupper [lindex $worst_hold 1]] [dict size $untimed] \
+    [join [lmap run $flat_runs {string toupper [string map {: " "} $run]}] { and }]]

@@ -7,9 +7,11 @@ suppress_message STA 1212
 source flow/views_common.tcl
 source checks/views_top_common.tcl
 
-set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
-set result $top_dir/timing_$corner.txt
-file delete $result
+set corner      [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
+set result      $top_dir/timing_$corner.txt
+set pin_result  $top_dir/timing_${corner}_pins.txt
+set path_result $top_dir/timing_${corner}_paths.txt
+file delete $result $pin_result $path_result
 
 # Pins of a Liberty model, name to text
 proc model_pins {name} {
@@ -262,6 +264,22 @@ try {
         [string toupper $corner] [dict get $margins early] [dict get $margins late] \
         [dict get $margins setup] [dict get $margins hold]]
     lassign [pin_slacks $u_block] directions groups worst untimed partly slacks
+
+    # Each block pin's slack and its worst paths, which the flat run compares
+    set pin_file  [open $pin_result w]
+    set path_file [open $path_result w]
+    foreach name [lsort -dictionary [dict keys $slacks]] {
+        lassign [dict get $slacks $name] setup hold
+        puts $pin_file [list pin $name [dict get $directions $name] $setup $hold]
+        foreach {side check slack} [list max setup $setup min hold $hold] {
+            if {[timed $slack]} {
+                puts $path_file "### $check $name"
+                puts -nonewline $path_file [path_text -through [get_pins u_block/$name] -path_delay $side]
+            }
+        }
+    }
+    close $pin_file
+    close $path_file
 
     # --------------------------------------------------------------------------
     # Table

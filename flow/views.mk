@@ -90,7 +90,7 @@ $(VIEWS_INSERTION): $(call views_insertion,%): $(VIEWS_DB) checks/insertion_dela
 # edge pin with a lane to the die edge. The arcs are compared one corner a
 # session, and the hand-off SDC's reference pin against the mean clock
 # arrival one mode and corner a session. Last, a trial top is routed and
-# timed with the views. Every corner, mode and check runs even after a
+# timed with the views, through the models and flat. Every corner, mode and check runs even after a
 # failure.
 views-check:
 	@status=0; \
@@ -113,34 +113,45 @@ views-check:
 VIEWS_TOP        ?= build/views_top
 VIEWS_TOP_LEF    ?= $(VIEWS)/$(DESIGN).lef
 VIEWS_TOP_LIMITS ?= signoff/$(DESIGN)_recovered.limits.toml
+VIEWS_STA         = sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
 # Reports that give the mean clock arrival at the block's registers, which
 # the port budgets count from (doc/integration.rst, section 4)
 VIEWS_TOP_INSERTION = $(foreach corner,$(VIEWS_CORNERS),$(corner) $(call views_insertion,$(corner)))
 
-export VIEWS_TOP VIEWS_TOP_LEF VIEWS_TOP_LIMITS VIEWS_TOP_INSERTION
+# Flat timing, setup at the slow corner and hold at the fast one
+VIEWS_TOP_FLAT = ss:setup ff:hold
+
+export VIEWS_TOP VIEWS_TOP_LEF VIEWS_TOP_LIMITS VIEWS_TOP_INSERTION VIEWS_TOP_FLAT
 
 .PHONY: views-top
 
+# One trial top session with its log and run time, which leaves status at 1
+# on a failure
+define views_top_session
+	echo "views-top $(1)"; \
+	start=$$(date +%s); \
+	$(2) > $(VIEWS_TOP)/logs/$(1).log 2>&1 || { status=1; tail -n 1 $(VIEWS_TOP)/logs/$(1).log; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(VIEWS_TOP)/logs/times.txt
+endef
+
 # A fixture of the view check, built from the views and reports as they
 # stand, so that a missing one fails instead of being built. The route
-# session stops the target on a failure; the corners' timing sessions and
-# the verdict all run.
+# session stops the target on a failure. The model runs of every corner, the
+# flat runs and the verdict all run.
 views-top:
 	@mkdir -p $(VIEWS_TOP)/logs
-	@rm -f $(VIEWS_TOP)/logs/times.txt $(VIEWS_TOP)/route.txt $(VIEWS_TOP)/timing_*.txt
-	@echo "views-top route"
-	@start=$$(date +%s); \
-	$(VIEWS_OPENROAD) checks/views_top.tcl > $(VIEWS_TOP)/logs/route.log 2>&1; status=$$?; \
-	echo "route $$(( $$(date +%s) - start )) s" >> $(VIEWS_TOP)/logs/times.txt; \
+	@rm -f $(VIEWS_TOP)/logs/times.txt $(VIEWS_TOP)/route.txt $(VIEWS_TOP)/timing_*.txt $(VIEWS_TOP)/flat_*.txt
+	@status=0; \
+	$(call views_top_session,route,$(VIEWS_OPENROAD) checks/views_top.tcl); \
 	if [ $$status -ne 0 ]; then tail -n 30 $(VIEWS_TOP)/logs/route.log; exit 1; fi
 	@status=0; \
 	for corner in $(VIEWS_CORNERS); do \
-	    echo "views-top timing at $$corner"; \
-	    start=$$(date +%s); \
-	    VIEW_CORNER=$$corner $(VIEWS_OPENROAD) checks/views_top_timing.tcl > $(VIEWS_TOP)/logs/timing_$$corner.log 2>&1 \
-	        || { status=1; tail -n 1 $(VIEWS_TOP)/logs/timing_$$corner.log; }; \
-	    echo "timing_$$corner $$(( $$(date +%s) - start )) s" >> $(VIEWS_TOP)/logs/times.txt; \
+	    $(call views_top_session,timing_$$corner,VIEW_CORNER=$$corner $(VIEWS_OPENROAD) checks/views_top_timing.tcl); \
+	done; \
+	for run in $(VIEWS_TOP_FLAT); do \
+	    corner=$${run%:*}; \
+	    $(call views_top_session,flat_$$corner,VIEW_CORNER=$$corner VIEW_CHECK=$${run#*:} $(VIEWS_STA) checks/views_top_flat.tcl); \
 	done; \
 	$(VIEWS_OPENROAD) checks/views_top_summary.tcl | tee $(VIEWS_TOP)/summary.txt; \
 	grep -q '^VIEWS TOP PASS' $(VIEWS_TOP)/summary.txt && exit $$status || exit 1
