@@ -102,7 +102,7 @@ database. It took 21 minutes at `THREADS=4` on a clean clone of commit
 | `make insertion-delay`, `scan-shift`, `vt-mix`, `leakage` | the project's own checks on a database (`INSERTION_CORNER=tt` or `ff` reports the tree at that corner) |
 | `make slack-compare` | sign-off's worst slack of both levels, mode by mode and corner by corner, from their reports |
 | `make views`, `views-check` | the hand-off views of the recovered database in build/views (GDS, LEF, a timing model and an early model for hold at each of SS, TT and FF, both netlists, SPEF, SDC of each mode) and their own check, the abstract's pin access and the trial top included (doc/integration.rst, sections 1 and 10) |
-| `make views-top` | the trial top alone, routed and timed from the views in build/views_top |
+| `make views-top` | the trial top alone in build/views_top, routed from the views and timed through the models and flat |
 | `make digests` | the digest of each stage's database, and with `DIGESTS=FILE` the first stage that differs from it |
 | `make rc-correlation` | global-route and placement estimates with flow/rc.tcl against the routed extraction, by net class and layer |
 | `make floorplan-check`, `utilization` | the floorplan and scan targets, the Vt split |
@@ -207,12 +207,19 @@ signoff/pending is empty. Beyond that:
   from it they keep the slope that `write_timing_model` gives, without the
   wire's resistance, and the early model keeps the latest path's
   transitions (doc/integration.rst, section 1).
-* Flat timing of the block inside a top was not run. The views were timed
-  only in the trial top, with an ideal clock and without OCV derate or clock
-  uncertainty. Hold at FF has 5.1 ps of margin inside the block.
-* The trial top clocks its registers at the mean clock arrival in
-  flow/views.mk, which holds run r12's figures (269.4 ps at SS, 205.8 ps at
-  TT). Run r13's are 0.1 ps later at both.
+* The trial top is timed through the timing models and flat, with sign-off's
+  OCV derate and clock uncertainty in both (`make views-top`). Through the
+  models the inputs read better than flat, by up to 102.3 ps of setup at
+  SS (`scan_in[30]`) and 17.4 ps of hold at FF (`s_axis_tlast`), so the flat
+  comparison fails and `make views-check` with it. The models' input
+  constraints are single values that hold the block's own clock and data
+  delays without the derate, which a top's derate does not reach, and they
+  were taken at the BUFx4 drive of the port budgets, so a slower edge at the
+  pin is not seen. Outputs agree within 1.2 ps at SS and 5.0 ps at FF. Hold
+  at FF has 5.1 ps of margin inside the block.
+* The trial top clocks its registers at the mean clock arrival of the
+  insertion delay reports that `make views` writes from the views' own
+  database.
 * Each draw of the DRC deck runs on 116 of the die's 580 windows. Four
   further draws ran on release 1.0's database and two on release 1.0.1's
   (runs/r13_release.rst, section 3). The draws share many windows, and
