@@ -48,28 +48,47 @@ foreach name $cells {
     lappend pins {*}[get_pins -of_objects $cell]
 }
 
-foreach delay {max min} {
-    set through [find_timing_paths -path_delay $delay -through $pins -group_path_count 1]
-    set into    [find_timing_paths -path_delay $delay -to [get_pins [list $register/D $register/SI]] \
-                     -group_path_count 1]
-    set worst ""
-    foreach end [concat $through $into] {
-        if {$worst eq "" || [$end slack] < [$worst slack]} {
-            set worst $end
+# Path ends are read at once, since a later search frees them. A path's
+# pins run from its end back to the clock source, and it starts at the
+# first register output from that side.
+proc worst_end {args} {
+    set worst {}
+    foreach end [find_timing_paths {*}$args -group_path_count 1] {
+        set slack [expr {[$end slack] * 1e12}]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set pins_back [[$end path] pins]
+            set start [get_full_name [lindex $pins_back end]]
+            foreach pin [lreverse $pins_back] {
+                if {[regexp {/QN?$} [get_full_name $pin]]} {
+                    set start [get_full_name [$pin instance]]
+                    break
+                }
+            }
+            set worst [list $slack $start [get_full_name [$end pin]]]
         }
     }
-    if {$worst eq ""} {
+    return $worst
+}
+
+foreach delay {max min} {
+    set through [worst_end -path_delay $delay -through $pins]
+    set into    [worst_end -path_delay $delay -to [get_pins [list $register/D $register/SI]]]
+    set worst $through
+    if {![llength $worst] || ([llength $into] && [lindex $into 0] < [lindex $worst 0])} {
+        set worst $into
+    }
+    if {![llength $worst]} {
         error "no $delay path through the new cells in $mode at $corner"
     }
-    set slack [expr {[$worst slack] * 1e12}]
-    set start [get_full_name [[lindex [[$worst path] pins] 0] instance]]
-    set end   [get_full_name [$worst pin]]
-    puts [format "ECO PATH %s %s %s %.1f %s %s" $mode $corner $delay $slack $start $end]
+    puts [format "ECO PATH %s %s %s %.1f %s %s" $mode $corner $delay {*}$worst]
 }
 
 # Clock arrival at the new flop, as its setup check sees it
-set capture [find_timing_paths -path_delay max -to [get_pins [list $register/D]] -group_path_count 1]
-if {$capture eq ""} {
+set arrival {}
+foreach end [find_timing_paths -path_delay max -to [get_pins [list $register/D]] -group_path_count 1] {
+    set arrival [expr {[$end target_clk_delay] * 1e12}]
+}
+if {$arrival eq ""} {
     error "no setup path into $register/D"
 }
-puts [format "ECO CLOCK %s %s %.1f" $mode $corner [expr {[$capture target_clk_delay] * 1e12}]]
+puts [format "ECO CLOCK %s %s %.1f" $mode $corner $arrival]

@@ -1,9 +1,9 @@
 # ==============================================================================
-# views.mk                          Hand-off views of the recovered block
+# views.mk                          Hand-off views of the ECO block
 # ==============================================================================
 
 VIEWS          ?= build/views
-VIEWS_DB       ?= $(RESULTS)/7_recovered.odb
+VIEWS_DB       ?= $(ECO1_DB)
 VIEWS_SPEF     ?= $(basename $(VIEWS_DB)).spef
 VIEWS_CORNERS   = ss tt ff
 VIEWS_MODES     = func shift
@@ -57,7 +57,7 @@ $(VIEWS_EARLY): $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS)/$(DESIGN)_%.lib
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The kit's extraction rules hold one process corner, so the recovery's single
+# The kit's extraction rules hold one process corner, so the ECO's single
 # extraction is handed over under the name of every corner
 $(VIEWS_SPEFS): $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_SPEF)
 	@mkdir -p $(@D)
@@ -112,7 +112,7 @@ views-check:
 
 VIEWS_TOP        ?= build/views_top
 VIEWS_TOP_LEF    ?= $(VIEWS)/$(DESIGN).lef
-VIEWS_TOP_LIMITS ?= signoff/$(DESIGN)_recovered.limits.toml
+VIEWS_TOP_LIMITS ?= signoff/$(DESIGN)_eco1.limits.toml
 VIEWS_STA         = sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
 # Reports that give the mean clock arrival at the block's registers, which

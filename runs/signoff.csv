@@ -13,6 +13,19 @@ lochsa_sus,setup_slack_ns,0.005353
 lochsa_sus,synth_cells,101810
 lochsa_sus,timed_endpoints,55969
 lochsa_sus,wire_length_um,687101
+lochsa_sus_eco1,bench_selection_cycles,17821
+lochsa_sus_eco1,cell_area_um2,16064.2
+lochsa_sus_eco1,core_area_um2,53239.3
+lochsa_sus_eco1,die_area_um2,55294.3
+lochsa_sus_eco1,die_aspect,1.50042
+lochsa_sus_eco1,excepted_endpoints,0
+lochsa_sus_eco1,exceptions,3
+lochsa_sus_eco1,hold_slack_ns,0.001683
+lochsa_sus_eco1,period_ns,1.25
+lochsa_sus_eco1,setup_slack_ns,0.005412
+lochsa_sus_eco1,synth_cells,101427
+lochsa_sus_eco1,timed_endpoints,55973
+lochsa_sus_eco1,wire_length_um,687982
 lochsa_sus_recovered,bench_selection_cycles,17821
 lochsa_sus_recovered,cell_area_um2,16060.2
 lochsa_sus_recovered,core_area_um2,53239.3

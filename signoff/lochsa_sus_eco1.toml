@@ -54,13 +54,22 @@ reason = "scan chains are stitched by placement after global placement"
 # ECO against the recovered database
 # ------------------------------------------------------------------------------
 
-# Only the cap logic, its hold buffers and the fill round them are new, and
-# no cell of the release moves
+# The cap logic and its hold buffers are new and no cell of the release
+# moves. The new flop joins the clock leaf of the layer count register, and
+# the old next-state cones of set_layers_q, which no longer drive anything,
+# are removed (flow/eco1_insert.tcl, eco1_swept.txt). Fill under the new
+# cells is taken out or shrunk in place, which placement does not count.
 [frozen]
 start  = "build/lochsa_sus/7_recovered.odb"
 keep   = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_loader.u_config.cap_enable_q$_SDFFE_PN0P_"]
-reason = "the layer cap adds the cap enable flop on the layer count register's clock leaf"
+except = ["u_loader.u_config.cap_enable_q$_SDFFE_PN0P_",
+          "_108742_", "_108743_", "_108746_", "_108747_",
+          "_108748_", "_108749_", "_108750_", "_108751_",
+          "_108752_", "_108754_", "_108755_", "_108757_",
+          "_108758_", "_108759_", "_108760_", "_108761_",
+          "_108762_", "_108763_", "_187594_", "_187595_",
+          "_187596_", "_189331_", "_189332_", "_189333_"]
+reason = "the layer cap adds the cap enable flop on the layer count register's clock leaf and removes the next-state cones of set_layers_q that the patched ones replace"
 
 [[goal]]
 figure = "cells_moved"
@@ -78,8 +87,9 @@ max    = 300
 # Power
 # ------------------------------------------------------------------------------
 
+# The bench's runs are named with their case folder
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # Supply bumps of 16 um in a checkerboard, 24 um apart along rows 48 um
 # apart, so that each rail has a bump every 48 um in both directions. A bump
