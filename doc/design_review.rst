@@ -173,8 +173,15 @@ The four faults found are in the ECO and its sign-off. The ECO stage
 (``make eco1``, ``flow/eco1.mk``) inserts the change into the recovered
 database, and the result is signed off as the level ``lochsa_sus_eco1``, with
 the build folder ``build/lochsa_sus_eco1``. The cover of each finding is a
-check of that stage or level, and none of these checks has been run yet. The
-following table gives the findings.
+check of that stage or level. On the working build of run r14a
+(runs/r14a_eco1.rst) they ran as follows, and the release run of release 1.1
+has not run them yet. C1: the slack check passed in both modes at FF, with
++1.7 ps of hold on the new flop's scan input, the ECO's report gives the same
+figure, and 3 hold buffers were added. C2: the route log shows no DRT-1231,
+and the routing check passed. C3: the structure and equiv checks passed, and
+the floorplan check's scan enable item is in section 5 of the run record. C4:
+the routing and drc checks passed on the ECO's GDS. The following table gives
+the findings.
 
 .. list-table::
    :header-rows: 1

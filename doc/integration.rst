@@ -14,6 +14,14 @@ routed, timing-closed database after a threshold-voltage swap that moves,
 adds and removes no cell. Ports and their protocol are given in
 ``doc/interface.rst``, function and budgets in ``doc/spec.rst``.
 
+Release 1.1 will hand over the database of the layer cap ECO instead (level
+``lochsa_sus_eco1``, ``build/lochsa_sus_eco1/8_eco1.odb``), which keeps every
+port, pin, cell place and clock tree cell of the recovered one and adds 73
+cells and one flop on scan chain 20 (run r14a, ``runs/r14a_eco1.rst``). At
+the ports, release 1.1 only gives two ignored fields a meaning
+(``doc/interface.rst``). Its release run has not been made, so the views and
+figures below are still release 1.0.1's.
+
 Figures in this document come from run r13, release 1.0.1 (commit 09a9eb9,
 ``runs/r13_release.rst``), unless a row says otherwise. The SRAM Liberty is typical only, so every figure that
 rests on it is an estimate.

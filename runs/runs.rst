@@ -48,6 +48,9 @@ r13a    09a9eb9  global      -18.7      -32.8        +9.7  0         --   30,312
 r13b    09a9eb9  ECO         +5.5       0            +4.0  0         0    30,317       r13_release
 r13c    09a9eb9  sign-off    +5.5       0            +5.1  0         0    30,317       r13_release
 r13d    09a9eb9  recovered   +5.5       0            +5.1  0         0    30,317       r13_release
+r14a    846f8ca  sign-off    +5.4       0            +5.0  0         0    --           r14a_eco1
+r14b    846f8ca  recovered   +5.4       0            +5.0  0         0    --           r14a_eco1
+r14c    eafc656  ECO level   +5.4       0            +1.7  0         0    --           r14a_eco1
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
 
 The floorplan area is after scan replacement and taps. Runs r02a and r02b were made
@@ -82,4 +85,9 @@ and an empty build, both levels SIGNOFF PASS; every figure equals run r11's,
 and ``final.png`` shows run r12's closed block, equal in every pixel to run
 r11's. Runs r13a to r13d are the same stages of release 1.0.1, made the same
 way, with V1 obstructions in detailed route; the closed level's sign-off ran
-a second time after an out-of-memory stop (runs/r13_release.rst).
+a second time after an out-of-memory stop (runs/r13_release.rst). Runs r14a to r14c are a working build of release 1.1: sign-off of
+the closed and recovered databases rebuilt at commit 846f8ca, both SIGNOFF
+PASS with ``--record``, and of the layer cap ECO on the recovered one, level
+``lochsa_sus_eco1``, whose first run failed frozen, power and ir on its
+configuration (runs/r14a_eco1.rst); the area column is left out, since these
+runs read only sign-off's figures.

@@ -22,6 +22,7 @@ lochsa_sus_eco1,excepted_endpoints,0
 lochsa_sus_eco1,exceptions,3
 lochsa_sus_eco1,hold_slack_ns,0.001683
 lochsa_sus_eco1,period_ns,1.25
+lochsa_sus_eco1,power_mw,59.1646
 lochsa_sus_eco1,setup_slack_ns,0.005412
 lochsa_sus_eco1,synth_cells,101427
 lochsa_sus_eco1,timed_endpoints,55973

@@ -41,6 +41,35 @@ and build, with the command that `make signoff` gives, and passed, and the
 slack comparison, which had failed for want of its report, passed when run
 again. Every other step ran once.
 
+## Release 1.1, in progress
+
+Release 1.1 adds a per-group layer cap as a functional ECO on the recovered
+database of release 1.0.1. Two fields that release 1.0.1 ignores take a
+meaning: bit 20 of configuration beat 8 enables the cap, and bits 123 to 120
+of channel beat 0 give the group's cap minus one (doc/interface.rst,
+sections 2.2, 2.3 and 3.1). No port is added. A source that never sets bit
+20 of configuration beat 8 sees release 1.0.1's behaviour.
+
+The RTL, model, testbench and case changes are one patch, eco/layer_cap.patch,
+which make applies to a copy of the frozen tree in build/lochsa_sus_eco1/src
+and synthesizes with the frozen script. `make eco1` inserts the changed
+register cones of the patched netlist into the recovered database
+(flow/eco1.mk), and the level `lochsa_sus_eco1` signs it off. The ECO
+database build/lochsa_sus_eco1/8_eco1.odb, with its GDS, is the one handed
+over in release 1.1, and the views are built from it.
+
+Release 1.1 is not made yet: its release run (r14, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` on a clean clone) has not run. On a working build
+(run r14a, runs/r14a_eco1.rst) the closed and recovered levels gave SIGNOFF
+PASS with `--record`, and the ECO level passed every check but three in its
+first run: frozen, which then listed the 24 swept cells, and power and ir,
+whose workload name did not match the bench's run name. The ECO added 73
+cells (70 of the patched logic and 3 hold buffers), moved none, and rerouted
+139 nets by sign-off's count. Its new paths have +585.3 ps of setup at SS
+and +1.7 ps of hold at FF, against +5.0 ps of hold in the recovered
+database. tb/pending keeps the locked row `lochsa_sus_eco1:*` until the
+level signs off in one run.
+
 ## Targets and results
 
 The following table gives each target of the requirements against the
@@ -86,11 +115,16 @@ The test command is
 
     make ci
 
-which runs the reference model's self-test, sign-off's lock, design, bench,
-coverage and mutant checks, the four-state reset check, the flow to the placed
-database, the floorplan check and sign-off's early run of both levels on the placed
-database. It took 21 minutes at `THREADS=4` on a clean clone of commit
-09a9eb9, beside the release run (runs/r13_release.rst). Other targets:
+which runs the reference model's self-test, on the release's tree and on
+the patched copy, sign-off's lock, design, bench and coverage checks of the
+release and the same with mutants on the patched copy (`lochsa_sus_eco1`),
+the four-state reset check, the flow to the placed database beside the
+patched synthesis, the floorplan check, and sign-off's early run of both
+release levels on the placed database and of the ECO level on its
+synthesized netlist. The release's RTL and testbench are locked, so their
+mutants run in `make signoff` (`make mutants`) rather than in CI. It took
+21 minutes (1,273 s) at `THREADS=6` on a clean clone of commit 5c0b33e,
+with an empty HOME, beside the flow of run r14a. Other targets:
 
 | Target | Result |
 |---|---|
@@ -98,10 +132,12 @@ database. It took 21 minutes at `THREADS=4` on a clean clone of commit
 | `make synth`, `floorplan`, `place` | the flow to that stage, in build/lochsa_sus |
 | `make cts`, `global-route`, `route`, `eco`, `eco-vt`, `final` | clock tree, routing, the ECO rounds on the routed database, the Vt ECO, fill and GDS of the closed database |
 | `make recover` | the Vt recovery swap on the closed database, with its GDS |
-| `make signoff` | both databases to GDS, `signoff run` on both levels and every own check, with a summary in build/signoff/summary.txt (several hours from an empty build) |
+| `make signoff` | the release's databases and the ECO database to GDS, `signoff run` on the three levels and every own check, those of the ECO database included, with a summary in build/signoff/summary.txt (several hours from an empty build) |
+| `make eco1-tree`, `eco1-synth`, `eco1` | the patched copy in build/lochsa_sus_eco1/src, its synthesis, and the ECO on the recovered database with its record (build/lochsa_sus_eco1/reports/eco1_record.txt) |
+| `make eco1-function-signoff`, `eco1-early`, `eco1-slack-compare` | sign-off's function checks and early run of the ECO level, and its worst slack against the recovered level's |
 | `make insertion-delay`, `scan-shift`, `vt-mix`, `leakage` | the project's own checks on a database (`INSERTION_CORNER=tt` or `ff` reports the tree at that corner) |
 | `make slack-compare` | sign-off's worst slack of both levels, mode by mode and corner by corner, from their reports |
-| `make views`, `views-check` | the hand-off views of the recovered database in build/views (GDS, LEF, a timing model and an early model for hold at each of SS, TT and FF, both netlists, SPEF, SDC of each mode) and their own check, the abstract's pin access and the trial top included (doc/integration.rst, sections 1 and 10) |
+| `make views`, `views-check` | the hand-off views of the ECO database in build/views (GDS, LEF, a timing model and an early model for hold at each of SS, TT and FF, both netlists, SPEF, SDC of each mode) and their own check, the abstract's pin access and the trial top included (doc/integration.rst, sections 1 and 10) |
 | `make views-top` | the trial top alone in build/views_top, routed from the views and timed through the models and flat |
 | `make digests` | the digest of each stage's database, and with `DIGESTS=FILE` the first stage that differs from it |
 | `make rc-correlation` | global-route and placement estimates with flow/rc.tcl against the routed extraction, by net class and layer |
@@ -170,8 +206,30 @@ report, a review or a failing test. Coverage is part of CI from here on.
 
 ## Open items and known weaknesses
 
-Sign-off showed no miss on either level in the release run r12, and
-signoff/pending is empty. Beyond that:
+Sign-off showed no miss on the two levels of release 1.0.1 in its release
+run r13. The level `lochsa_sus_eco1` of release 1.1 is open under the locked
+row of tb/pending until one run signs it off. Beyond that:
+
+* Release 1.1's release run r14 has not run, and with it the views, the
+  view check and the trial top of the ECO database, and the figures of the
+  ECO database against the recovered one in a single run. The figures above
+  the targets table are release 1.0.1's.
+* The new logic's worst hold path at FF, the scan path into the new flop's
+  SI, has 1.7 ps of slack (run r14a). The ECO's hold repair timed that net on
+  the extraction of its route before the splice, and its 4 ps margin was
+  lost once the net was routed and extracted again. A margin of its own for
+  the ECO, or a second repair round on the ECO's extraction, was not tried.
+* Neither mutant draw on the patched RTL (default seed and seed 2) picked a
+  mutant in the new logic; broken copies of the RTL stood in for it (cap
+  enable reset to 1, cap enable from bit 21, G from bits 124 to 121, either
+  bank set ignoring the cap, the cap always on or never on, max in place of
+  min), and each failed the bench. A cap enable taken from a malformed
+  configuration packet passes every run, since the configuration error
+  refuses every group until a well-formed packet sets the enable again, so
+  the value is never seen at the ports.
+* The flat comparison of the trial top fails on every input (see the trial
+  top item below). A fix of the views' input constraints is not yet in this
+  tree.
 
 * Global route stops on GRT-0228 (an edge usage of 65535, an underflow of
   this OpenROAD release) in its incremental update after repair. The stage
