@@ -116,10 +116,21 @@ section 2. The other scenes move by at most 1.5 ps.
 4 DRC draws
 ===========
 
-Sign-off's drc check on the ECO's GDS passed in the full run and in draws
-with ``--seed 1`` and ``--seed 2`` (116 of the 580 windows each, 0 violations,
-60,507 markers of the stock rules in draw 1). Draws 3 and 4 were started
-after them. How many windows the draws covered together was not counted.
+Sign-off's drc check on the ECO's GDS passed in the full run, and in four
+draws of other windows (``signoff run signoff/lochsa_sus_eco1.toml --only drc
+--seed N -j 3``), two at a time beside other runs. The following table gives
+them.
+
+=====  ========  ==========  ============
+Seed   Windows   Violations  Stock markers
+=====  ========  ==========  ============
+1      116/580   0           60,507
+2      116/580   0           59,477
+3      116/580   0           58,105
+4      116/580   0           62,596
+=====  ========  ==========  ============
+
+How many of the 580 windows the draws covered together was not counted.
 
 5 Checks after the first run
 ============================
