@@ -123,8 +123,9 @@ patched synthesis, the floorplan check, and sign-off's early run of both
 release levels on the placed database and of the ECO level on its
 synthesized netlist. The release's RTL and testbench are locked, so their
 mutants run in `make signoff` (`make mutants`) rather than in CI. It took
-21 minutes (1,273 s) at `THREADS=6` on a clean clone of commit 5c0b33e,
-with an empty HOME, beside the flow of run r14a. Other targets:
+28 minutes (1,651 s) at `THREADS=4` on a clean clone of commit 5f313b6,
+with an empty HOME, beside a sign-off run and two drc draws of run r14a, and
+21 minutes at `THREADS=6` on commit 5c0b33e beside its flow. Other targets:
 
 | Target | Result |
 |---|---|
