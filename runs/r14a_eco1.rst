@@ -160,7 +160,17 @@ The own checks of ``make signoff`` on the ECO database passed:
     SCAN SHIFT PASS: 32 chains, 12665 flops, 12697 bits back in 792 cycles
 
 The four-state check ran on the patched RTL, the others on
-build/lochsa_sus_eco1/8_eco1.odb. A full sign-off run of the level with the
-corrected configuration was started after them; its verdict is not in this
-record. The views of the ECO database and their check were not built in this
-run.
+build/lochsa_sus_eco1/8_eco1.odb. A whole run of the level with the
+corrected configuration, ``signoff run signoff/lochsa_sus_eco1.toml -j 6``,
+then gave:
+
+.. code-block:: text
+
+    PASS  frozen       7 of 7 items passed, 406 s
+    PASS  slack        36 of 36 items passed, 1198 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lochsa_sus_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It ran without ``--release``, beside two drc draws and a CI run. The views
+of the ECO database and their check were not built in this run.

@@ -89,5 +89,5 @@ a second time after an out-of-memory stop (runs/r13_release.rst). Runs r14a to r
 the closed and recovered databases rebuilt at commit 846f8ca, both SIGNOFF
 PASS with ``--record``, and of the layer cap ECO on the recovered one, level
 ``lochsa_sus_eco1``, whose first run failed frozen, power and ir on its
-configuration (runs/r14a_eco1.rst); the area column is left out, since these
+configuration and whose second gave SIGNOFF PASS (runs/r14a_eco1.rst); the area column is left out, since these
 runs read only sign-off's figures.

@@ -61,14 +61,14 @@ over in release 1.1, and the views are built from it.
 Release 1.1 is not made yet: its release run (r14, `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` on a clean clone) has not run. On a working build
 (run r14a, runs/r14a_eco1.rst) the closed and recovered levels gave SIGNOFF
-PASS with `--record`, and the ECO level passed every check but three in its
-first run: frozen, which then listed the 24 swept cells, and power and ir,
-whose workload name did not match the bench's run name. The ECO added 73
-cells (70 of the patched logic and 3 hold buffers), moved none, and rerouted
-139 nets by sign-off's count. Its new paths have +585.3 ps of setup at SS
-and +1.7 ps of hold at FF, against +5.0 ps of hold in the recovered
-database. tb/pending keeps the locked row `lochsa_sus_eco1:*` until the
-level signs off in one run.
+PASS with `--record`. The ECO level failed frozen, power and ir on its
+configuration in its first run, and after the fix a whole run gave `SIGNOFF
+PASS lochsa_sus_eco1: 30 passed` (without `--release`), with every own check
+of the ECO database passing. The ECO added 73 cells (70 of the patched logic
+and 3 hold buffers), moved none, and rerouted 139 nets by sign-off's count.
+Its new paths have +585.3 ps of setup at SS and +1.7 ps of hold at FF,
+against +5.0 ps of hold in the recovered database. tb/pending no longer
+holds the locked row `lochsa_sus_eco1:*`, since nothing fails under it.
 
 ## Targets and results
 
@@ -208,8 +208,8 @@ report, a review or a failing test. Coverage is part of CI from here on.
 ## Open items and known weaknesses
 
 Sign-off showed no miss on the two levels of release 1.0.1 in its release
-run r13. The level `lochsa_sus_eco1` of release 1.1 is open under the locked
-row of tb/pending until one run signs it off. Beyond that:
+run r13, nor on the three levels of release 1.1 in the working run r14a, and
+tb/pending is empty. Beyond that:
 
 * Release 1.1's release run r14 has not run, and with it the views, the
   view check and the trial top of the ECO database, and the figures of the
