@@ -123,9 +123,9 @@ patched synthesis, the floorplan check, and sign-off's early run of both
 release levels on the placed database and of the ECO level on its
 synthesized netlist. The release's RTL and testbench are locked, so their
 mutants run in `make signoff` (`make mutants`) rather than in CI. It took
-28 minutes (1,651 s) at `THREADS=4` on a clean clone of commit 5f313b6,
-with an empty HOME, beside a sign-off run and two drc draws of run r14a, and
-21 minutes at `THREADS=6` on commit 5c0b33e beside its flow. Other targets:
+23 minutes (1,355 s) at `THREADS=8` on a clean clone of commit 22a41c2 with
+an empty HOME and nothing beside it, and 28 minutes at `THREADS=4` on commit
+5f313b6 beside a sign-off run and two drc draws of run r14a. Other targets:
 
 | Target | Result |
 |---|---|
