@@ -84,6 +84,41 @@ proc output_delays {library name chunk load} {
         load $total]
 }
 
+# Edge limit and check tables of one input pin of a model
+proc input_checks {library name chunk} {
+    if {![regexp {\n\s*max_transition : (\S+);} $chunk -> limit]} {
+        error "$library: no max_transition at input $name"
+    }
+    set checks [dict create limit $limit]
+    foreach check {setup hold} {
+        set table {(\w+)\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);\s*\}}
+        set pattern "timing_type : ${check}_rising;\\s*rise_constraint\\($table\\s*fall_constraint\\($table"
+        if {![regexp $pattern $chunk -> rise_template rise_axis rise_values fall_template fall_axis fall_values]} {
+            if {[string first "timing_type : ${check}_rising;" $chunk] >= 0} {
+                error "$library: the $check check at $name is not a table over the edge"
+            }
+            continue
+        }
+        foreach edge {rise fall} {
+            set axis   [split [string map {" " ""} [set ${edge}_axis]] ,]
+            set values [split [string map {" " ""} [set ${edge}_values]] ,]
+            if {[set ${edge}_template] ne "input_transition_template" || [llength $axis] != [llength $values]} {
+                error "$library: the $check table at $name ($edge) is not one over the edge"
+            }
+            if {[lindex $axis end] < $limit} {
+                error "$library: the $check table at $name ($edge) ends at [lindex $axis end] ps, under its limit of $limit ps"
+            }
+            dict set checks $check $edge [dict create axis $axis values $values]
+        }
+    }
+    return $checks
+}
+
+proc input_group {name} {
+    set base [regsub {\[\d+\]$} $name {}]
+    return [expr {[string match s_axis_* $base] ? "s_axis" : $base}]
+}
+
 # One path report, latest (max) or earliest (min), returned, and printed
 # unless print_reports is 0
 set print_reports 1
@@ -207,6 +242,9 @@ try {
             || ![regexp "cell \\(\"?$design\"?\\)" $library]} {
             error "$stem\_$model.lib: no library ${design}_$model with cell $design"
         }
+        if {![regexp {lu_table_template\(input_transition_template\) \{\s*variable_1 : constrained_pin_transition;} $library]} {
+            error "$stem\_$model.lib: no table template over the edge at an input"
+        }
         set supplies [regexp -all -inline {pg_pin\("?(\w+)"?\)\s*\{\s*voltage_name\s*:\s*\w+\s*;\s*pg_type\s*:\s*(\w+)\s*;} $library]
         if {[lsort [lmap {match net type} $supplies {list $net $type}]] ne {{VDD primary_power} {VSS primary_ground}}} {
             error "$stem\_$model.lib: supply pins {$supplies}, not VDD and VSS"
@@ -275,30 +313,45 @@ try {
         error "constraints/${design}_func.sdc: no set_load on all outputs"
     }
 
-    # Largest setup and largest hold over the s_axis inputs, and largest
-    # clock-to-output over the m_axis outputs at that load, in the model. The
-    # model has one clock-to-output arc a pin, from its latest path; the early
-    # model has the arc of its earliest path. Both are compared at every
-    # output that has an arc.
-    set input ""
-    set hold_input ""
+    # Every input's checks are tables over the edge at the pin, the same in
+    # both models, and every input has an edge limit inside its tables' axis.
+    # The input of each group with the largest setup, and the one with the
+    # largest hold, are compared at every edge of the axis. The largest
+    # clock-to-output over the m_axis outputs is taken at the load. The model
+    # has one clock-to-output arc a pin, from its latest path; the early model
+    # has the arc of its earliest path. Both are compared at every output that
+    # has an arc.
+    set input_limits {}
+    set unchecked {}
+    set compared {}
     set output ""
     set modelled_outputs {}
     dict for {name chunk} $pins($corner) {
-        if {[string match s_axis* $name] && [dict get $rtl $name] eq "input"} {
-            if {![regexp {setup_rising;\s*rise_constraint\(scalar\)\s*\{\s*values\("([^"]+)"\);\s*\}\s*fall_constraint\(scalar\)\s*\{\s*values\("([^"]+)"\);} $chunk -> rise fall]} {
-                error "$stem\_$corner.lib: no setup arc at $name"
+        if {[dict get $rtl $name] eq "input"} {
+            set checks [input_checks $stem\_$corner.lib $name $chunk]
+            if {$checks ne [input_checks $stem\_${corner}_early.lib $name [dict get $pins(${corner}_early) $name]]} {
+                error "$name has other input checks in $stem\_$corner.lib than in $stem\_${corner}_early.lib"
             }
-            if {$input eq "" || max($rise, $fall) > max([dict get $setup rise], [dict get $setup fall])} {
-                set input $name
-                set setup [dict create rise $rise fall $fall]
+            dict set input_limits $name [dict get $checks limit]
+
+            # The early model gives a driver no more capacitance than the model
+            if {![regexp {\n\s*capacitance : (\S+);} $chunk -> capacitance]
+                || ![regexp {\n\s*capacitance : (\S+);} [dict get $pins(${corner}_early) $name] -> early_capacitance]} {
+                error "no capacitance at input $name"
             }
-            if {![regexp {hold_rising;\s*rise_constraint\(scalar\)\s*\{\s*values\("([^"]+)"\);\s*\}\s*fall_constraint\(scalar\)\s*\{\s*values\("([^"]+)"\);} $chunk -> rise fall]} {
-                error "$stem\_$corner.lib: no hold arc at $name"
+            if {$early_capacitance > $capacitance} {
+                error "$name: $early_capacitance fF in $stem\_${corner}_early.lib, more than the model's $capacitance fF"
             }
-            if {$hold_input eq "" || max($rise, $fall) > max([dict get $hold rise], [dict get $hold fall])} {
-                set hold_input $name
-                set hold [dict create rise $rise fall $fall]
+            if {![dict exists $checks setup] || ![dict exists $checks hold]} {
+                lappend unchecked $name
+                continue
+            }
+            foreach check {setup hold} {
+                set key "$check [input_group $name]"
+                set largest [tcl::mathfunc::max {*}[dict get $checks $check rise values] {*}[dict get $checks $check fall values]]
+                if {![dict exists $compared $key] || $largest > [lindex [dict get $compared $key] 0]} {
+                    dict set compared $key [list $largest $name [dict get $checks $check]]
+                }
             }
         }
         # The reserved result bits are tied off and have no arc
@@ -322,6 +375,11 @@ try {
             set delay $latest
             set output_load [dict get $latest load]
         }
+    }
+
+    # The clock, and scan_enable, which the func mode holds at 0
+    if {[lsort $unchecked] ne {clk scan_enable}} {
+        error "$stem\_$corner.lib: inputs without setup and hold {[lsort $unchecked]}, expected {clk scan_enable}"
     }
 
     # --------------------------------------------------------------------------
@@ -360,41 +418,7 @@ try {
     # Arcs at the corner against the database
     # --------------------------------------------------------------------------
 
-    # Setup as write_timing_model forms it: data delay from the input, less
-    # the capture clock latency, plus the library setup time
     set results {}
-    foreach edge {rise fall} {
-        set text [report_path max -${edge}_from [get_ports $input]]
-        if {![regexp -line {^\s*\S+\s+(\S+) ([v^]) input external delay$} $text -> start mark]
-            || ![regexp -line {^\s+(\S+)\s+data arrival time$} $text -> arrival]
-            || [llength [set latencies [regexp -all -inline -line {^\s*(\S+)\s+\S+\s+clock network delay \(propagated\)$} $text]]] != 4
-            || ![regexp -line {^\s*(\S+)\s+\S+\s+library setup time$} $text -> library_setup]} {
-            error "unparsed report from $input"
-        }
-        if {$mark ne [dict get {rise ^ fall v} $edge]} {
-            error "the report from $input starts on the wrong edge"
-        }
-        set reported [expr {$arrival - $start - [lindex $latencies 3] - $library_setup}]
-        lappend results "setup $input $edge" [dict get $setup $edge] $reported
-    }
-
-    # Hold likewise: the capture clock latency plus the library hold time,
-    # less the earliest data delay from the input
-    foreach edge {rise fall} {
-        set text [report_path min -${edge}_from [get_ports $hold_input]]
-        if {![regexp -line {^\s*\S+\s+(\S+) ([v^]) input external delay$} $text -> start mark]
-            || ![regexp -line {^\s+(\S+)\s+data arrival time$} $text -> arrival]
-            || [llength [set latencies [regexp -all -inline -line {^\s*(\S+)\s+\S+\s+clock network delay \(propagated\)$} $text]]] != 4
-            || ![regexp -line {^\s*(\S+)\s+\S+\s+library hold time$} $text -> library_hold]} {
-            error "unparsed hold report from $hold_input"
-        }
-        if {$mark ne [dict get {rise ^ fall v} $edge]} {
-            error "the hold report from $hold_input starts on the wrong edge"
-        }
-        set reported [expr {[lindex $latencies 3] + $library_hold - ($arrival - $start)}]
-        lappend results "hold $hold_input $edge" [dict get $hold $edge] $reported
-    }
-
     # Clock-to-output as the arrival after the launching edge at 0
     foreach edge {rise fall} {
         set text [report_path max -${edge}_to [get_ports $output]]
@@ -440,6 +464,82 @@ try {
     }
     set ::print_reports 1
 
+    # --------------------------------------------------------------------------
+    # Input checks at the corner against the database
+    # --------------------------------------------------------------------------
+
+    # The input checks carry the func derates, which the model's constraints
+    # leave out
+    set derates [regexp -all -inline -line {^set_timing_derate [^\n]*$} [read_text constraints/${design}_func.sdc]]
+    if {[llength $derates] == 0} {
+        error "constraints/${design}_func.sdc: no set_timing_derate"
+    }
+    foreach line $derates {
+        eval $line
+    }
+
+    # Setup as write_timing_model forms it: data delay from the input, less
+    # the capture clock latency, plus the library setup time. Hold likewise:
+    # the capture clock latency plus the library hold time, less the data
+    # delay.
+    set ::print_reports 0
+    set input_rows {}
+    dict for {key entry} $compared {
+        lassign $key check group
+        lassign $entry - name tables
+        set side [expr {$check eq "setup" ? "max" : "min"}]
+        set row {}
+        foreach edge {rise fall} {
+            foreach slew [dict get $tables $edge axis] modelled [dict get $tables $edge values] {
+                set_input_transition $slew [get_ports $name]
+                set text [report_path $side -${edge}_from [get_ports $name]]
+                if {![regexp -line {^\s*\S+\s+(\S+) ([v^]) input external delay$} $text -> start mark]
+                    || ![regexp -line {^\s+(\S+)\s+data arrival time$} $text -> arrival]
+                    || [llength [set latencies [regexp -all -inline -line {^\s*(\S+)\s+\S+\s+clock network delay \(propagated\)$} $text]]] != 4
+                    || ![regexp -line "^\\s*(\\S+)\\s+\\S+\\s+library $check time\$" $text -> library_time]} {
+                    error "unparsed $check report from $name at $slew ps"
+                }
+                if {$mark ne [dict get {rise ^ fall v} $edge]} {
+                    error "the $check report from $name starts on the wrong edge"
+                }
+                if {$check eq "setup"} {
+                    set reported [expr {$arrival - $start - [lindex $latencies 3] - $library_time}]
+                } else {
+                    set reported [expr {[lindex $latencies 3] + $library_time - ($arrival - $start)}]
+                }
+                if {$row eq "" || abs($modelled - $reported) >= abs([lindex $row 3] - [lindex $row 4])} {
+                    set row [list "$check $name" $edge $slew $modelled $reported]
+                }
+            }
+        }
+        lappend input_rows $row
+    }
+    set ::print_reports 1
+
+    # Each input's edge limit against the limit of its worst load inside the
+    # block, which the limit must just reach
+    set limit_tolerance 0.02
+    dict for {name limit} $input_limits {
+        set_input_transition $limit [get_ports $name]
+    }
+    set limit_worst {0.0 ""}
+    set limit_faults {}
+    dict for {name limit} $input_limits {
+        set net [[$block findBTerm $name] getNet]
+        utl::redirectStringBegin
+        report_check_types -max_slew -net [get_nets [$net getName]]
+        set report [utl::redirectStringEnd]
+        if {![regexp -line {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((MET|VIOLATED)\)$} $report -> load load_limit slew slack]} {
+            error "no slew check on the net of input $name"
+        }
+        if {abs($slack) >= [lindex $limit_worst 0]} {
+            set limit_worst [list [expr {abs($slack)}] $name $limit $load $load_limit $slack]
+        }
+        if {abs($slack) > $limit_tolerance} {
+            lappend limit_faults [format "%s (%.3f ps, %s at %.2f ps of its %s ps)" $name $limit $load $slew $load_limit]
+        }
+    }
+
     # The outputs whose arcs lie furthest from the database
     puts [format "%-22s %-5s %10s %10s %10s %10s" Output Edge "Model" "Latest" "Early" "Earliest"]
     set ranked [lsort -command {apply {{a b} {
@@ -457,6 +557,16 @@ try {
         set worst [expr {max($worst, abs($difference))}]
         puts [format "%-34s %12.3f %12.3f %10.3f" $arc $modelled $reported $difference]
     }
+    puts [format "%-34s %-5s %8s %12s %12s %10s" "Input check, worst edge" Edge "Slew" "Liberty (ps)" "Report (ps)" "Diff (ps)"]
+    foreach row $input_rows {
+        lassign $row arc edge slew modelled reported
+        set difference [expr {$modelled - $reported}]
+        set worst [expr {max($worst, abs($difference))}]
+        puts [format "%-34s %-5s %8.1f %12.3f %12.3f %10.3f" $arc $edge $slew $modelled $reported $difference]
+    }
+    lassign $limit_worst difference name limit load load_limit slack
+    puts [format "All %d inputs: the edge limit within %.3f ps of the load's limit (%s at %.3f ps, %s limit %s ps, slack %s ps)" \
+        [dict size $input_limits] $difference $name $limit $load $load_limit $slack]
     puts [format "Load at %s: %.3f fF" $output $output_load]
     puts [format "All %d outputs with an arc: the model within %.3f ps of the latest path (%s), the early model within %.3f ps of the earliest (%s)" \
         [dict size $modelled_outputs] {*}$outputs_worst {*}$early_worst]
@@ -472,11 +582,15 @@ try {
         error [format "the %s early model's clock-to-output at %s differs from the earliest path by %.3f ps, more than %.1f ps" \
             [string toupper $corner] [lindex $early_worst 1] [lindex $early_worst 0] $tolerance]
     }
+    if {[llength $limit_faults]} {
+        error [format "the edge limits of %d %s inputs miss their loads' limits by more than %.2f ps: %s" \
+            [llength $limit_faults] [string toupper $corner] $limit_tolerance [join [lrange $limit_faults 0 4] {, }]]
+    }
     set worst [expr {max($worst, [lindex $outputs_worst 0], [lindex $early_worst 0])}]
 } on error {message} {
     puts "VIEWS CHECK FAIL: $message"
     exit 1
 }
 
-puts [format "VIEWS CHECK PASS: ports of LEF, 6 Liberty and 2 netlists match the RTL, LEF %s x %s um, %s arcs within %.3f ps" \
-    $lef_width $lef_height [string toupper $corner] $worst]
+puts [format "VIEWS CHECK PASS: ports of LEF, 6 Liberty and 2 netlists match the RTL, LEF %s x %s um, %s arcs within %.3f ps, input checks over the edge, edge limits within %.3f ps" \
+    $lef_width $lef_height [string toupper $corner] $worst [lindex $limit_worst 0]]
