@@ -196,7 +196,7 @@ try {
         [string toupper $corner] [llength $registers] $mean]
 
     # The model is written in the func mode, which holds scan_enable at 0
-    set scan_driver [lmap pin [leaf_pins [get_nets scan_enable]] {
+    set scan_driver [lmap pin [leaf_pins [get_nets -of_objects [get_pins u_block/scan_enable]]] {
         if {[inside_block $pin] || [get_property $pin direction] ne "output"} continue
         set pin
     }]
@@ -224,9 +224,9 @@ try {
     set flat_slacks {}
     dict for {name entry} $model_slacks {
         set direction [dict get $entry direction]
-        set net [get_nets -quiet $name]
+        set net [get_nets -quiet -of_objects [get_pins u_block/$name]]
         if {$net eq ""} {
-            error "no top net $name"
+            error "no top net on u_block/$name"
         }
         set loads {}
         foreach pin [leaf_pins $net] {
@@ -350,8 +350,8 @@ try {
         puts "Paths of the worst in each group: $fault_result"
     }
 
-    set worst [captured {report_worst_slack -$side -digits 1}]
-    puts "Every endpoint, block inside too: [string trim $worst]"
+    set endpoints [captured {report_worst_slack -$side -digits 1}]
+    puts "Every endpoint, block inside too: [string trim $endpoints]"
     close $file
 
     # --------------------------------------------------------------------------
