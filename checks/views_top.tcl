@@ -92,6 +92,16 @@ try {
     }
     read_lef $abstract
 
+    # The SS model for the repair below
+    set model $views/${design}_ss.lib
+    if {![file exists $model] || [file size $model] == 0} {
+        error "$model is missing or empty"
+    }
+    foreach file [view_libraries ss] {
+        read_liberty $file
+    }
+    read_liberty $model
+
     set db     [ord::get_db]
     set master [$db findMaster $design]
     if {$master eq "NULL"} {
@@ -105,7 +115,7 @@ try {
     set pins {}
     set buses {}
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
             continue
         }
         set name [$mterm getName]
@@ -261,6 +271,27 @@ try {
     check_placement -verbose
 
     # --------------------------------------------------------------------------
+    # Repair of the top's own nets
+    # --------------------------------------------------------------------------
+
+    # Every block input carries the model's edge limit, which a DFFHQNx1
+    # driving a pin far across the die misses (425 ps at scan_in[30]). The
+    # top repairs its own nets against it at SS, with a margin for the wire
+    # estimate of placement, and the netlist is written again with the new
+    # buffers. The clk net is a clock, which repair leaves alone.
+    source $::env(RC_TCL)
+    set_dont_use $::env(ROUTE_DONT_USE)
+    create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
+    estimate_parasitics -placement
+    set before [llength [$block getInsts]]
+    repair_design -slew_margin 20
+    set buffers [expr {[llength [$block getInsts]] - $before}]
+    detailed_placement
+    check_placement -verbose
+    write_verilog $netlist
+    puts "Repair: $buffers cells added on the top's nets"
+
+    # --------------------------------------------------------------------------
     # Route
     # --------------------------------------------------------------------------
 
@@ -314,7 +345,8 @@ try {
     set reached   0
     set entering  {}
     foreach iterm [$u_block getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        # Linking with the model makes clk a clock pin
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
             continue
         }
         set name [[$iterm getMTerm] getName]
@@ -372,6 +404,7 @@ try {
     puts $summary "violations $violations"
     puts $summary "antennas $antennas"
     puts $summary "entering [llength $entering]"
+    puts $summary "buffers $buffers"
     close $summary
 
     if {[llength $unreached]} {

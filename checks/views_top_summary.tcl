@@ -52,6 +52,7 @@ if {[catch {
 
 set rows {}
 set untimed {}
+set edges {}
 set worst_setup {}
 set worst_hold {}
 foreach corner $corners {
@@ -82,6 +83,9 @@ foreach corner $corners {
             }
             untimed {
                 dict set untimed [lindex $line 1] [lindex $line 2]
+            }
+            edge {
+                dict set edges $corner [lrange $line 1 end]
             }
             fail {}
             default {
@@ -123,6 +127,12 @@ dict for {group entry} $rows {
 }
 if {[dict size $untimed]} {
     puts "Untimed, no arc in the model: [join [lmap {pin reason} $untimed {format "%s (%s)" $pin $reason}] {, }]"
+}
+if {[dict size $edges]} {
+    puts "Slowest edge at a block input: [join [lmap {corner entry} $edges {
+        lassign $entry pin slew limit
+        format "%s %.1f ps at %s (limit %.1f ps)" [string toupper $corner] $slew $pin $limit
+    }] {, }]"
 }
 
 # ------------------------------------------------------------------------------

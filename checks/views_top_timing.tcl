@@ -265,6 +265,47 @@ try {
         [dict get $margins setup] [dict get $margins hold]]
     lassign [pin_slacks $u_block] directions groups worst untimed partly slacks
 
+    # --------------------------------------------------------------------------
+    # Edges
+    # --------------------------------------------------------------------------
+
+    # The model's input checks hold up to each input's edge limit, so every
+    # edge in the top must meet its limit, at the block's pins as at the
+    # top's own cells. The clk net is left out: it is ideal here and in the
+    # flat run, and stands for the top's clock tree.
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set slow_edges {}
+    set clock_edges 0
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+            if {[get_full_name [get_nets -of_objects [get_pins $pin]]] ne "clk"} {
+                lappend slow_edges [format "%s %.1f ps of %.1f ps" $pin $slew $limit]
+            } else {
+                incr clock_edges
+            }
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "unparsed line in the slew report: $line"
+        }
+    }
+
+    set slowest {}
+    foreach {name direction} $directions {
+        if {$direction ne "input"} {
+            continue
+        }
+        if {![regexp {\n\s*max_transition : (\S+);} [dict get $model_pins $name] -> limit]} {
+            error "$model: no max_transition at $name"
+        }
+        set slew [get_property [get_pins u_block/$name] slew_max]
+        if {$slowest eq "" || $limit - $slew < [lindex $slowest 2] - [lindex $slowest 1]} {
+            set slowest [list $name $slew $limit]
+        }
+    }
+    puts [format "%s: slowest edge at a block input %.1f ps at %s, limit %.1f ps; %d edges over their limits, and %d on clk" \
+        [string toupper $corner] [lindex $slowest 1] [lindex $slowest 0] [lindex $slowest 2] [llength $slow_edges] $clock_edges]
+
     # Each block pin's slack and its worst paths, which the flat run compares
     set pin_file  [open $pin_result w]
     set path_file [open $path_result w]
@@ -318,6 +359,7 @@ try {
         puts "Untimed: $name, $reason, no arc in the model"
         puts $file [list untimed $name $reason]
     }
+    puts $file [list edge {*}$slowest [llength $slow_edges]]
     close $file
 
     # --------------------------------------------------------------------------
@@ -329,6 +371,9 @@ try {
     }
     if {[lsort -dictionary $untimed] ne [lsort -dictionary [dict keys $untimed_reasons]]} {
         error "untimed block pins {[lsort -dictionary $untimed]}, expected {[lsort -dictionary [dict keys $untimed_reasons]]}"
+    }
+    if {[llength $slow_edges]} {
+        error "[llength $slow_edges] edges over their limits: [join [lrange $slow_edges 0 4] {, }]"
     }
     set failing {}
     dict for {group entry} $worst {
