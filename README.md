@@ -228,9 +228,6 @@ tb/pending is empty. Beyond that:
   configuration packet passes every run, since the configuration error
   refuses every group until a well-formed packet sets the enable again, so
   the value is never seen at the ports.
-* The flat comparison of the trial top fails on every input (see the trial
-  top item below). A fix of the views' input constraints is not yet in this
-  tree.
 
 * Global route stops on GRT-0228 (an edge usage of 65535, an underflow of
   this OpenROAD release) in its incremental update after repair. The stage
@@ -262,20 +259,24 @@ tb/pending is empty. Beyond that:
   left out, and lies 4.5 to 8.1 ps under the latest nominal register mean
   (doc/integration.rst, section 4). A top must balance the block to the
   former.
-* The timing models' tables are exact only at the func load of 10 fF: away
-  from it they keep the slope that `write_timing_model` gives, without the
-  wire's resistance, and the early model keeps the latest path's
-  transitions (doc/integration.rst, section 1).
+* The timing models' input checks are tables over the transition at the pin,
+  from 5 to 320 ps, and carry sign-off's 5% OCV derate, which a top's derate
+  does not reach. Every input carries a `max_transition` of 272.0 to 319.9
+  ps, which a top must meet at every block pin. The early models give each
+  input only the near capacitance of its net, so hold through them reads up
+  to 5.1 ps worse than flat. The output tables are exact only at the func
+  load of 10 fF (doc/integration.rst, section 1).
 * The trial top is timed through the timing models and flat, with sign-off's
-  OCV derate and clock uncertainty in both (`make views-top`). Through the
-  models the inputs read better than flat, by up to 102.3 ps of setup at
-  SS (`scan_in[30]`) and 17.4 ps of hold at FF (`s_axis_tlast`), so the flat
-  comparison fails and `make views-check` with it. The models' input
-  constraints are single values that hold the block's own clock and data
-  delays without the derate, which a top's derate does not reach, and they
-  were taken at the BUFx4 drive of the port budgets, so a slower edge at the
-  pin is not seen. Outputs agree within 1.2 ps at SS and 5.0 ps at FF. Hold
-  at FF has 5.1 ps of margin inside the block.
+  OCV derate and clock uncertainty in both (`make views-top`), its own nets
+  repaired against the models' edge limits (50 buffers). On the recovered
+  database of run r14a, inputs read within 0.02 ps of flat at SS setup and
+  up to 5.1 ps worse at FF hold, and outputs within 0.8 ps at SS and 5.0 ps
+  at FF (`s_axis_tready`, 4.96 ps better through the early model, loaded by
+  0.9 fF against the 10 fF at which its arc is exact); `make views-check`
+  passed there. The models of release 1.0.1 failed this comparison by up to
+  102.3 ps. A model session now takes 12 to 15 minutes and about 3 GB. The
+  clock arcs are taken at a sharp clock edge, which the ideal clock of the
+  trial top does not test. The views of the ECO database were not built.
 * The trial top clocks its registers at the mean clock arrival of the
   insertion delay reports that `make views` writes from the views' own
   database.
