@@ -215,6 +215,30 @@ function-signoff:
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants -j $(THREADS) --out $(RESULTS)/signoff-mutants
 
+# Draws of sign-off's drc check on the ECO database, each on its own seed and
+# folder, two at a time at most (make -j2 drc-draws), and the windows that
+# the draws covered together. A draw runs sign-off with --only drc, whose
+# verdict is therefore PARTIAL, so the target reads the drc check's own
+# line. Sign-off cuts the die into 10 um windows, 29 x 20 = 580 on this die,
+# and each clip carries a margin of 0.6 um.
+DRC_SEEDS   = 1 2 3 4
+DRC_THREADS = 3
+DRC_DRAWS   = $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/drc_eco1_seed_$(seed))
+
+.PHONY: drc-draws drc-windows $(addprefix drc-draw-,$(DRC_SEEDS))
+
+drc-draws: $(addprefix drc-draw-,$(DRC_SEEDS))
+
+$(addprefix drc-draw-,$(DRC_SEEDS)): drc-draw-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN)_eco1.toml --only drc --seed $* -j $(DRC_THREADS) \
+	    --out $(SIGNOFF_OUT)/drc_eco1_seed_$* > $(SIGNOFF_OUT)/drc_eco1_seed_$*.log 2>&1; \
+	    tail -n 6 $(SIGNOFF_OUT)/drc_eco1_seed_$*.log; \
+	    grep -q '^PASS  drc ' $(SIGNOFF_OUT)/drc_eco1_seed_$*.log
+
+drc-windows:
+	$(PYTHON_EXE) flow/drc_windows.py 29 20 0.6 0.25 $(DRC_DRAWS)
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
