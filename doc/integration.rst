@@ -29,8 +29,9 @@ rests on it is an estimate.
 1 Views
 =======
 
-``make views`` builds the views from the recovered database into
-``build/views/``, and ``make views-check`` holds them together (section 10).
+``make views`` builds the views from the ECO database
+(``build/lochsa_sus_eco1/8_eco1.odb``) into ``build/views/``, and ``make
+views-check`` holds them together (section 10).
 The following table lists them.
 
 ===============================  ==================================================
@@ -58,15 +59,36 @@ File                             Content
 ===============================  ==================================================
 
 Each timing model is written in a session with its corner alone, from the
-func constraints without the driving cell of ``clk`` and the output load, so
-that neither is counted into the arcs. The models carry no OCV derate and no
-clock uncertainty, so the top applies its own. The func model has no arc on
+func constraints without the driving cells, the output load and the
+derates, so that none is counted twice into the arcs. The clock's insertion
+delay is inside the arcs, and ``clk`` carries it as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs. The func model has no arc on
 ``scan_enable``, which is held at 0 in that mode, and none on
-``m_axis_tdata[63:62]``, which are tied low. The clock's insertion delay is
-inside the arcs, and ``clk`` carries it as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs.
+``m_axis_tdata[63:62]``, which are tied low.
 
-OpenROAD's ``write_timing_model`` gives each output one clock-to-output arc,
+Input checks. ``write_timing_model`` gives each input one setup and one hold
+value, taken at one edge and without the derates, and a top's OCV derate
+reaches a model's delays but not its checks. The same session therefore
+times each input again on the extracted database with the func derates
+(0.95 early, 1.05 late) at every transition of the kit's axis, 5 to 320 ps,
+and writes its setup and hold as tables over the transition at the pin,
+formed as ``write_timing_model`` forms them from the worst path of each
+input edge. The input checks thus carry the block's OCV derate, and the top
+applies its own derate and clock uncertainty to its own paths only. A first
+pass at a sharp edge without the derates must give ``write_timing_model``'s
+own values. Every input, ``clk`` and ``scan_enable`` included, carries a
+``max_transition``: the slowest edge at the pin at which its worst load
+inside the block meets that load's own limit, 272.0 to 319.9 ps (281.1 to
+284.0 ps at ``clk``). The top must meet it at every block pin.
+
+Input capacitance. The model gives each input the whole capacitance of its
+net, 0.67 to 15.5 fF. A top's driver sees the wire inside the block through
+its resistance and so switches sooner than into that lumped load, which
+would make hold read better than it is. The early model, which a top reads
+for hold, therefore gives each input the near capacitance of its net's pi
+model, 0.05 to 2.6 fF, the least that any driver sees.
+
+Outputs. ``write_timing_model`` gives each output one clock-to-output arc,
 from its latest path, and leaves out the wire from the last cell to the pin.
 The same session therefore times every output on the extracted database at
 the func load of 10 fF and moves each output's delay tables: in the model to
@@ -74,12 +96,13 @@ the latest path, in the early model to the earliest. The top reads the pair
 of each corner as its late and early library, for example in OpenSTA
 ``read_liberty -max lochsa_sus_ff.lib`` and ``read_liberty -min
 lochsa_sus_ff_early.lib``. A top that reads the model alone for hold sees an
-output change later than it can: by up to 104.4 ps at FF, 142.0 ps at TT
-and 213.5 ps at SS, each at ``s_axis_tready``, which several registers
-reach. Away from 10 fF the
-tables keep the slope that ``write_timing_model`` gives, without the wire's
-resistance, and the transitions are those of the latest path. The moves of
-each output are listed in ``build/views/work/model_shift_CORNER.txt``.
+output change later than it can: by up to 104.0 ps at FF, 141.4 ps at TT
+and 212.7 ps at SS, each at ``s_axis_tready``, which several registers
+reach. Away from 10 fF the tables keep the slope that
+``write_timing_model`` gives, without the wire's resistance, and the
+transitions are those of the latest path. The moves of each output are
+listed in ``build/views/work/model_shift_CORNER.txt``. A model session
+takes 10 to 15 minutes and about 3 GB.
 
 2 Outline and pins
 ==================
@@ -282,9 +305,21 @@ RVT        79.07%          82.42%
 * The extraction rules hold one process corner, so SS, TT and FF share one
   extraction.
 * The IR figure is static, at TT, on the bump pattern of section 3.
-* The views were timed in a top only in the trial top of section 10, with an
-  ideal clock and without OCV derate or clock uncertainty. Flat timing of
-  the block inside a top was not run.
+* The views were timed in a top only in the trial top of section 10: through
+  the models and flat, with an ideal clock up to the block's pin and with
+  sign-off's OCV derate and clock uncertainty in both runs. The clock arcs
+  are taken at a sharp clock edge, which that ideal clock does not test.
+* The early models' input capacitance is each net's near capacitance, so
+  hold through them reads pessimistic at an input (up to 5.1 ps worse than
+  flat timing in the trial top, at ``rst_n``). The output tables are exact
+  only at the func load of 10 fF, and away from it keep the slope of a
+  lumped load without the wire's resistance. At an output loaded above 10
+  fF, hold through the early model therefore reads later, and so better,
+  than flat: by 4.96 ps at ``s_axis_tready`` in the trial top (13.7 fF,
+  most of it the top's wire), just inside the check's 5 ps. A top that
+  loads an output well above 10 fF should leave that margin in its hold.
+* The input checks carry the block's 5% OCV derate inside the tables. A top
+  that derates the model's checks again counts it twice.
 
 10 View check
 =============
@@ -310,6 +345,20 @@ earliest path, each at the func load of 10 fF. Every arc agreed within
 model that carried SS delays (by 276.5 ps) and on an early model equal to
 the model (by 104.9 ps).
 
+Each model's input checks are then read in full: every input's setup and
+hold tables, its ``max_transition`` and its capacitance, in both models of
+the corner. At the largest setup and the largest hold input of each input
+group, the tables must equal, at every transition of the axis, the checks
+timed again on the derated database (within 2 ps; within 0.002 ps at each
+corner in run r14), each limit must equal the edge at which the pin's worst
+load meets its own limit (within 0.02 ps), and the early model's tables
+must equal the model's while its capacitance lies at or below the
+model's. The input check failed on the models of release 1.0.1, whose
+checks were single values without the derate, on ``s_axis`` setup tables
+20 ps low, on a limit of 320 ps at ``s_axis_tlast``, on a hold table cut off
+at 160 ps, on an early model with a larger capacitance than the model and
+on an early model whose tables differ from the model's.
+
 In one session for each mode and corner, with sign-off's constraints of that
 mode and the sequential libraries as sign-off reads them, it also requires
 every port delay of the mode's hand-off SDC to name one reference pin, whose
@@ -332,33 +381,70 @@ block stands at R0 from its abstract. One DFFHQNx1_ASAP7_75t_R register
 stands at each signal pin: west of the block for ``s_axis``, east for
 ``m_axis``, and south for ``rst_n``, ``scan_enable`` and the scan ports.
 ``clk`` comes from a top pin, and M9 straps lie over the block's supply
-straps. OpenROAD places the registers and routes the top globally and in
-detail. Every block pin must be reached by its net on the pin's layer, with
-no router violation and no wire inside an obstruction. The top is then timed
-in one session a corner with the kit's libraries and the model pair
-(``read_liberty -max`` the model, ``-min`` the early model). The clock is
-ideal, ``clk`` at the block's pin at 0 and the registers at the mean clock
-arrival of section 4. OpenSTA takes an ideal latency on a model's clock pin
-as the latency of the block's registers, and takes the model's clock tree
-arcs off it, so the pin is given those arcs as its latency. Every port path
-must be timed and met, except on the three pins that have no arc (section
-1). The trial top is a fixture of the check. It is not signed off and not
-handed over.
+straps. OpenROAD places the registers, repairs the top's own nets at SS
+against the models' edge limits (a DFFHQNx1 that drives a pin across the
+die misses them), and routes the top globally and in detail. Every block
+pin, ``clk`` included, must be reached by its net on the pin's layer, with
+no router violation and no wire inside an obstruction.
 
-The following table gives the worst slack of each port group in the trial
-top of run r13, in ps. The top of release 1.0's abstract routed with no
-router violation, but the route of every one of its 266 pins ended inside
-an obstruction, so it failed.
+The top is then timed in one session a corner with the kit's libraries and
+the model pair (``read_liberty -max`` the model, ``-min`` the early model),
+with the func constraints' OCV derate (0.95 early, 1.05 late) and clock
+uncertainty (38 ps setup, 8 ps hold). The clock is ideal, ``clk`` at the
+block's pin at 0 and the registers at the mean clock arrival that ``make
+views`` reads from the insertion delay report of the views' own database
+(section 4). OpenSTA takes an ideal latency on a model's clock pin as the
+latency of the block's registers, and takes the model's clock tree arcs
+off it, so the pin is given those arcs as its latency. Every port path must
+be timed and met, except on the three pins that have no arc (section 1),
+and every edge in the top, at the block's pins as at the top's own cells,
+must meet its limit, except on the ideal ``clk`` net.
+
+Last, the top is timed flat in OpenSTA, at SS for setup and at FF for hold:
+the block's routed netlist and its extraction stand in place of the model,
+and its clock is propagated from the top's ``clk`` through the block's own
+tree, with the same derate and uncertainty. The top's registers keep the
+ideal latency of the model run, so that the two runs differ only in the
+block. A port path whose slack through the model is more than 5 ps better
+than flat is a fault of the views. The trial top is a fixture of the check.
+It is not signed off and not handed over.
+
+The following tables give the worst slack of each port group in the trial
+top of run r14a's ECO database, built with the views of commit 758aca0, in
+ps. The top of release 1.0's abstract routed with no router violation, but
+the route of every one of its 266 pins ended inside an obstruction, so it
+failed. The trial top's repair added 50 buffers on its own nets; the
+slowest edge at a block input was then 308.5 ps at SS, 197.5 ps at TT and
+140.6 ps at FF, at ``scan_in[17]`` (limit 319.8 ps).
 
 ==============  =====  =====  ========  =======  ========  =======  ========  =======
 Ports           Pins   Timed  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
 ==============  =====  =====  ========  =======  ========  =======  ========  =======
-s_axis inputs   131    131    745.9     176.8    909.8     115.7    998.2     81.9
-s_axis_tready   1      1      854.5     154.5    963.3     120.6    1029.9    96.9
-m_axis outputs  66     64     906.2     82.6     1009.0    59.0     1071.8    41.9
-m_axis_tready   1      1      975.5     205.7    1067.9    134.5    1117.5    94.9
-rst_n           1      1      940.2     205.3    1041.6    132.7    1096.9    94.0
+s_axis inputs   131    131    666.5     146.0    843.4     90.7     939.0     59.9
+s_axis_tready   1      1      784.9     125.2    901.8     96.4     973.0     75.4
+m_axis outputs  66     64     838.9     56.1     949.5     37.2     1017.0    22.7
+m_axis_tready   1      1      905.0     173.1    1007.8    108.2    1062.8    72.3
+rst_n           1      1      868.3     171.8    980.4     106.4    1041.9    71.5
 scan_enable     1      0      --        --       --        --       --        --
-scan_in         32     32     757.5     209.1    915.9     134.2    999.3     91.7
-scan_out        32     32     861.4     114.4    971.7     84.1     1036.6    63.9
+scan_in         32     32     730.9     183.7    884.2     109.3    960.9     69.5
+scan_out        32     32     839.4     84.5     947.3     60.3     1010.9    43.2
 ==============  =====  =====  ========  =======  ========  =======  ========  =======
+
+The following table sets the model runs against flat timing. Inputs read
+within 0.02 ps of flat at SS setup and up to 5.1 ps worse through the early
+model at FF hold (``rst_n``); outputs read within 0.8 ps at SS and up to
+4.96 ps better at FF (``s_axis_tready``, section 9).
+
+==============  =====  =============  =============  =============  =============
+Ports           Pins   SS setup,      SS setup,      FF hold,       FF hold,
+                       model          flat           model          flat
+==============  =====  =============  =============  =============  =============
+s_axis inputs   131    666.5          671.8          59.9           64.4
+s_axis_tready   1      784.9          793.1          75.4           70.5
+m_axis outputs  66     838.9          839.3          22.7           21.9
+m_axis_tready   1      905.0          905.0          72.3           76.0
+rst_n           1      868.3          868.4          71.5           76.6
+scan_enable     1      --             --             --             --
+scan_in         32     730.9          730.9          69.5           72.3
+scan_out        32     839.4          839.6          43.2           43.5
+==============  =====  =============  =============  =============  =============

@@ -174,3 +174,51 @@ then gave:
 
 It ran without ``--release``, beside two drc draws and a CI run. The views
 of the ECO database and their check were not built in this run.
+
+6 Views of the ECO database
+===========================
+
+``make -j3 views VIEWS_THREADS=2`` and ``make views-check VIEWS_THREADS=4``
+then ran at commit 758aca0 on the ECO database of this build, beside the
+first stages of the release run r14, and passed in 28 minutes. Session
+times: layout 49 s, models 582, 596 and 603 s (SS, TT, FF, side by side),
+SDC 152 and 148 s, insertion delay reports 117 and 115 s; trial top route
+71 s, model timing 7 to 8 s a corner, flat timing 51 s at SS and 50 s at FF.
+
+.. code-block:: text
+
+    VIEWS ABSTRACT PASS: 266 signal and 36 supply pin shapes clear of obstructions, 266 edge lanes clear, M1 to M9 obstructed elsewhere
+    VIEWS CHECK PASS: ... SS arcs within 0.001 ps, input checks over the edge, edge limits within 0.000 ps
+    VIEWS CHECK PASS: ... TT arcs within 0.001 ps, input checks over the edge, edge limits within 0.000 ps
+    VIEWS CHECK PASS: ... FF arcs within 0.002 ps, input checks over the edge, edge limits within 0.000 ps
+    VIEWS REFERENCE PASS: the func reference pin lies within 0.059 ps of the mean clock arrival at SS
+    VIEWS REFERENCE PASS: the func reference pin lies within 0.057 ps of the mean clock arrival at TT
+    VIEWS REFERENCE PASS: the func reference pin lies within 0.012 ps of the mean clock arrival at FF
+    VIEWS TOP PASS: build/views/lochsa_sus.lef, 266 block pins routed, none through an obstruction, 0 violations;
+      262 port paths met at SS, TT, FF (worst setup 666.5 ps at SS, worst hold 22.7 ps at FF); 3 pins without
+      an arc untimed; flat SS SETUP and FF HOLD within the tolerance of the model
+
+The shift SDC named the same reference pin,
+``u_select.g_user[20].residual_q[3]$_DFF_P_/CLK``, within the same figures.
+The trial top's repair added 50 buffers. Its model and flat slack per port
+group are in doc/integration.rst, section 10; the largest lead of the model
+over flat was 4.96 ps of hold at FF at ``s_axis_tready`` (13.7 fF in the
+top), against the check's 5 ps.
+
+7 DRC windows
+=============
+
+``make drc-windows`` (flow/drc_windows.py) read the clips of the four draws
+of section 4 and placed each in sign-off's 29 x 20 grid of 10 um windows:
+
+.. code-block:: text
+
+    build/signoff/drc_eco1_seed_1: 116 windows, 116 not in an earlier draw, at most 10.1% of a clip's shapes outside its window
+    build/signoff/drc_eco1_seed_2: 116 windows, 74 not in an earlier draw, at most 11.1% of a clip's shapes outside its window
+    build/signoff/drc_eco1_seed_3: 116 windows, 46 not in an earlier draw, at most 13.5% of a clip's shapes outside its window
+    build/signoff/drc_eco1_seed_4: 116 windows, 35 not in an earlier draw, at most 9.9% of a clip's shapes outside its window
+    together: 271 of 580 windows
+
+The draw favours windows with more signal wire: of the 319 windows in rows
+0 to 10 (the logic band, up to 105.6 um) the draws covered 200, and of the
+261 in rows 11 to 19 (the macro row) 71.
