@@ -137,3 +137,9 @@ eco1-early: $(ECO1_DIR)/1_synth.v
 eco1-slack-compare: $(RECOVERED) $(ECO1_DB)
 	SIGNOFF_OUT=$(SIGNOFF_OUT) python3 checks/slack_compare.py \
 	    --base $(DESIGN)_recovered=$(RECOVERED) --level $(DESIGN)_eco1=$(ECO1_DB) --allowed-loss-ps 2
+
+# Picture of the ECO's region, its new cells highlighted
+runs/eco1.png: $(ECO1_DB) flow/eco1_image.tcl
+	@mkdir -p $(ECO1_DIR)/reports
+	QT_QPA_PLATFORM=offscreen ECO1_DIR=$(ECO1_DIR) $(OPENROAD) -gui flow/eco1_image.tcl
+	convert $(ECO1_DIR)/reports/8_eco1.png -resize 720x -colors 64 $@
