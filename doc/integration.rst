@@ -9,22 +9,26 @@ Lochsa-SUS integration notes
 
 Lochsa-SUS is a flat ASAP7 block with one clock, ``clk``, at 1.25 ns (800
 MHz at SS), ten 256x128 SRAM macros and 32 scan chains. The database handed
-over is the recovered one (sign-off level ``lochsa_sus_recovered``): the
-routed, timing-closed database after a threshold-voltage swap that moves,
-adds and removes no cell. Ports and their protocol are given in
-``doc/interface.rst``, function and budgets in ``doc/spec.rst``.
+over in release 1.1 is the layer cap ECO's (sign-off level
+``lochsa_sus_eco1``, ``build/lochsa_sus_eco1/8_eco1.odb`` and
+``8_eco1.gds``): the recovered database of release 1.0.1 (level
+``lochsa_sus_recovered``, the routed, timing-closed database after a
+threshold-voltage swap that moves, adds and removes no cell) with the cap
+logic inserted. It keeps every port, pin, cell place and clock tree cell of
+the recovered database, removes the 24 cells of the old next-state cones
+and adds 73 cells, one of them a flop on scan chain 20. At the ports,
+release 1.1 only gives two ignored fields a meaning, and a source that never
+sets bit 20 of configuration beat 8 sees release 1.0.1's behaviour. Ports
+and their protocol are given in ``doc/interface.rst``, function and budgets
+in ``doc/spec.rst``.
 
-Release 1.1 will hand over the database of the layer cap ECO instead (level
-``lochsa_sus_eco1``, ``build/lochsa_sus_eco1/8_eco1.odb``), which keeps every
-port, pin, cell place and clock tree cell of the recovered one and adds 73
-cells and one flop on scan chain 20 (run r14a, ``runs/r14a_eco1.rst``). At
-the ports, release 1.1 only gives two ignored fields a meaning
-(``doc/interface.rst``). Its release run has not been made, so the views and
-figures below are still release 1.0.1's.
-
-Figures in this document come from run r13, release 1.0.1 (commit 09a9eb9,
-``runs/r13_release.rst``), unless a row says otherwise. The SRAM Liberty is typical only, so every figure that
-rests on it is an estimate.
+Figures in this document come from runs r14 and r14a, release 1.1 (commit
+758aca0), on the ECO database, which both runs built alike (equal stage
+digests from global route on): sign-off's and the own checks' figures from
+run r14 (``runs/r14_release.rst``), the views' and the trial top's from run
+r14a (``runs/r14a_eco1.rst``, section 6), unless a row says otherwise.
+The SRAM Liberty is typical only, so every figure that rests on it is an
+estimate.
 
 1 Views
 =======
@@ -186,22 +190,23 @@ recovered database at each corner, with the extraction and without derates.
 =========  ==============  ============  ============  ============
 Corner     Pins            Earliest, ps  Mean, ps      Latest, ps
 =========  ==============  ============  ============  ============
-SS         registers         247.3         277.6         323.7
-SS         macros            280.4         288.5         298.8
-TT         registers         187.7         211.6         251.7
-TT         macros            212.6         220.3         229.2
-FF         registers         154.7         175.1         212.2
-FF         macros            175.2         182.5         190.6
+SS         registers         247.1         277.5         323.7
+SS         macros            281.0         288.9         298.7
+TT         registers         187.6         211.6         251.7
+TT         macros            213.0         220.6         229.1
+FF         registers         154.6         175.0         212.2
+FF         macros            175.4         182.8         190.6
 =========  ==============  ============  ============  ============
 
 The figures come from ``make insertion-delay`` with ``INSERTION_CORNER`` set,
-on the latest nominal arrival of the rising edge at each of the 12,664
-register and 10 macro clock pins. The port budgets count from another mean,
+on the latest nominal arrival of the rising edge at each of the 12,665
+register and 10 macro clock pins. The ECO's new flop hangs on the leaf of
+``layers_q`` and is clocked at 238.4 ps at SS and 152.7 ps at FF. The port budgets count from another mean,
 the one that the constraints' clock arrival procedures compute and sign-off
 reads: at each register clock pin, clock gates and macros left out, midway
 between the early and the late latency, both with the constraints' derates
 (0.95 early, 1.05 late). The same report prints it: 269.5 ps at SS,
-205.9 ps at TT and 170.6 ps at FF, which lies 8.1, 5.7 and 4.5 ps under the
+205.8 ps at TT and 170.6 ps at FF, which lies 8.0, 5.8 and 4.4 ps under the
 latest nominal mean of the table. A top that balances this block to its
 neighbours against that mean meets the budgets as signed off.
 
@@ -223,19 +228,19 @@ others          625 ps        625 ps
 
 Inputs are driven by BUFx4_ASAP7_75t_R and ``clk`` by BUFx8_ASAP7_75t_R, and
 outputs see 10 fF. Sign-off meets these budgets with the rest of the block:
-the worst output setup slack is 204.9 ps at SS (``m_axis_tvalid``), the
-worst output hold slack 54.4 ps at FF (``scan_out[14]``), and paths from
-inputs are inside the block's worst setup and hold slack of 5.5 ps at SS and
-5.1 ps at FF. Port registers lie within 40.6 ps of the mean clock arrival at
+the worst output setup slack is 206.6 ps at SS (``m_axis_tvalid``), the
+worst output hold slack 55.6 ps at FF (``scan_out[14]``), and paths from
+inputs are inside the block's worst setup and hold slack of 5.4 ps at SS and
+1.7 ps at FF. Port registers lie within 40.7 ps of the mean clock arrival at
 SS (limit 62.5 ps). In the shift mode (10 ns) every port has 4.0 ns.
 
 Sign-off places each port delay against the register whose clock arrival
 is nearest the mean at the corner being timed, so its reference register
 changes with the corner. The hand-off SDC of both modes names one register
-for every corner, ``u_rsqrt.trial_q[5]$_DFFE_PP_/CLK``. Its clock
-arrival, taken midway between early and late with the derates as the mean
-is, lies 0.061 ps below that mean at SS, 0.059 ps above it at TT and 0.079 ps
-above it at FF (``make views-check``, section 10).
+for every corner, ``u_select.g_user[20].residual_q[3]$_DFF_P_/CLK``. Its
+clock arrival, taken midway between early and late with the derates as the
+mean is, lies 0.059 ps above that mean at SS, 0.057 ps below it at TT and
+0.012 ps above it at FF (``make views-check``, section 10).
 A top that reads the hand-off SDC therefore times the ports as sign-off did,
 to within these figures.
 
@@ -259,7 +264,10 @@ Every flop is a scan flop (SDFHx1, mux-D), and shift runs on ``clk`` with
 ``scan_enable`` is high.
 
 There are 32 chains, ``scan_in[i]`` to ``scan_out[i]``, of 395 or 396 flops,
-stitched by placement after global placement. The SDFH cell's output is QN,
+12,665 in all, stitched by placement after global placement. The ECO's new
+flop, ``u_loader.u_config.cap_enable_q``, follows
+``u_loader.u_config.g_weights[0].group_q[18]`` on chain 20, which grew to
+396 flops. The SDFH cell's output is QN,
 so every flop inverts the chain, and repair can add inverters between flops.
 The sense of each chain, ``scan_out[i]`` against ``scan_in[i]``, is therefore
 the parity of both. ``make scan-shift`` prints each chain's length and sense,
@@ -270,31 +278,32 @@ chain in a simulation of the routed netlist.
 ==================
 
 The following table gives power on the testbench workload at TT and leakage
-at TT and at SS, 100 C, for both databases. Macro power rests on the SRAM's
-typical Liberty plus the 0.72 mW a macro that the sign-off limits add, and is
-an estimate.
+at TT and at SS, 100 C, for the three databases of run r14. Macro power
+rests on the SRAM's typical Liberty plus the 0.72 mW a macro that the
+sign-off limits add, and is an estimate.
 
-================================  ==============  ==============
-Quantity                          Closed          Recovered
-================================  ==============  ==============
-Power on the workload at TT        59.21 mW        59.16 mW
-Of which macros                   30.06 mW        30.06 mW
-Leakage at TT, 25 C               1.378 mW        1.368 mW
-Leakage at SS, 100 C              2.088 mW        2.016 mW
-Of which macros, both corners     1.289 mW        1.289 mW
-================================  ==============  ==============
+================================  ==========  ==========  ==========
+Quantity                          Closed      Recovered   ECO
+================================  ==========  ==========  ==========
+Power on the workload at TT       59.21 mW    59.16 mW    59.17 mW
+Of which macros                   30.06 mW    30.06 mW    30.06 mW
+Leakage at TT, 25 C               1.378 mW    1.368 mW    1.368 mW
+Leakage at SS, 100 C              2.088 mW    2.016 mW    2.016 mW
+Of which macros, both corners     1.289 mW    1.289 mW    1.289 mW
+================================  ==========  ==========  ==========
 
 The following table gives the Vt mix over standard-cell instances, without
-taps and fill. Clock cells and every clock sink keep their Vt in the
-recovery.
+taps and fill (``make vt-mix``, run r14). Clock cells and every clock sink
+keep their Vt in the recovery, and the ECO's 73 cells are all RVT.
 
-=========  ==============  ==============
-Vt         Closed          Recovered
-=========  ==============  ==============
-SLVT       2.05%           1.49%
-LVT        18.88%          16.09%
-RVT        79.07%          82.42%
-=========  ==============  ==============
+=========  ==========  ==========  ==========
+Vt         Closed      Recovered   ECO
+=========  ==========  ==========  ==========
+SLVT       2.05%       1.48%       1.48%
+LVT        18.88%      16.09%      16.08%
+RVT        79.07%      82.43%      82.44%
+Cells      119,214     119,214     119,263
+=========  ==========  ==========  ==========
 
 9 Estimates and limits of these notes
 =====================================
@@ -335,13 +344,12 @@ check also failed on an abstract with one M4 obstruction left out and on
 one with an obstruction 0.05 um beside a pin.
 
 It then requires the LEF's size to equal the die, and the ports of the LEF,
-of the six Liberty files and of both netlists to equal the RTL's. Then, in one session a
-corner, with that corner's libraries and the extraction, it requires within
-2 ps of a report on the database: the model's setup and hold at the
-``s_axis`` input with the largest of each, the model's clock-to-output at
-every output against its latest path, and the early model's against its
-earliest path, each at the func load of 10 fF. Every arc agreed within
-0.001 ps at each corner in run r13. The check was seen failing on an FF
+of the six Liberty files and of both netlists to equal the RTL's. Then, in
+one session a corner, with that corner's libraries and the extraction, it
+requires within 2 ps of a report on the database the model's
+clock-to-output at every output against its latest path, and the early
+model's against its earliest path, each at the func load of 10 fF. Every
+arc agreed within 0.001 ps at SS and TT and 0.002 ps at FF in run r14a. The check was seen failing on an FF
 model that carried SS delays (by 276.5 ps) and on an early model equal to
 the model (by 104.9 ps).
 
@@ -349,8 +357,8 @@ Each model's input checks are then read in full: every input's setup and
 hold tables, its ``max_transition`` and its capacitance, in both models of
 the corner. At the largest setup and the largest hold input of each input
 group, the tables must equal, at every transition of the axis, the checks
-timed again on the derated database (within 2 ps; within 0.002 ps at each
-corner in run r14), each limit must equal the edge at which the pin's worst
+timed again on the derated database (within 2 ps; within 0.002 ps at every
+corner in run r14a), each limit must equal the edge at which the pin's worst
 load meets its own limit (within 0.02 ps), and the early model's tables
 must equal the model's while its capacitance lies at or below the
 model's. The input check failed on the models of release 1.0.1, whose

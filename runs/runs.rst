@@ -51,6 +51,9 @@ r13d    09a9eb9  recovered   +5.5       0            +5.1  0         0    30,317
 r14a    846f8ca  sign-off    +5.4       0            +5.0  0         0    --           r14a_eco1
 r14b    846f8ca  recovered   +5.4       0            +5.0  0         0    --           r14a_eco1
 r14c    eafc656  ECO level   +5.4       0            +1.7  0         0    --           r14a_eco1
+r14d    758aca0  sign-off    +5.4       0            +5.0  0         0    --           r14_release
+r14e    758aca0  recovered   +5.4       0            +5.0  0         0    --           r14_release
+r14f    758aca0  ECO level   +5.4       0            +1.7  0         0    --           r14_release
 ======  =======  ==========  =========  ===========  ====  ========  ===  ===========  ======================
 
 The floorplan area is after scan replacement and taps. Runs r02a and r02b were made
@@ -90,4 +93,11 @@ the closed and recovered databases rebuilt at commit 846f8ca, both SIGNOFF
 PASS with ``--record``, and of the layer cap ECO on the recovered one, level
 ``lochsa_sus_eco1``, whose first run failed frozen, power and ir on its
 configuration and whose second gave SIGNOFF PASS (runs/r14a_eco1.rst); the area column is left out, since these
-runs read only sign-off's figures.
+runs read only sign-off's figures. Runs r14d to r14f are
+sign-off's reading of the three levels in the release run of release 1.1,
+``make signoff`` with ``signoff run --release`` from a clean clone and an
+empty build, each SIGNOFF PASS; the run was cut off by a shutdown of the
+machine while it built the views, and its global route and ECO stage
+figures were not kept (runs/r14_release.rst). ``eco1.png`` shows the ECO's
+region in run r14a's ECO database, whose digest runs r14 and r14a share,
+made by ``make runs/eco1.png``.

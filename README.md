@@ -8,95 +8,74 @@ block with ten 256x128 SRAMs, for 800 MHz at the slow corner.
 
 ![Routed and filled closed block, run r13 (make runs/final.png)](runs/final.png)
 
-Release 1.0.1 is made from commit 09a9eb9: `make signoff THREADS=8
+Release 1.1 is made from commit 758aca0: `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` on a clean clone that began with an empty build
-folder (run r13, runs/r13_release.rst) gave SIGNOFF PASS on the closed
-database (`lochsa_sus`) and on the recovered database that is handed over
-(`lochsa_sus_recovered`), and every own check passed, the check of the
-hand-off views with its abstract check and trial top included.
-signoff/pending is empty. The RTL is frozen (section "RTL freeze" below).
+folder (run r14, runs/r14_release.rst) gave SIGNOFF PASS on the closed
+database (`lochsa_sus`), on the recovered database (`lochsa_sus_recovered`)
+and on the layer cap ECO's database (`lochsa_sus_eco1`), which is the one
+handed over, and every own check that ended passed, those of the ECO
+database included. The machine was shut down while the run built the
+hand-off views, and its build was lost, so that run has no summary and no
+views. The views of the same ECO database (equal stage digests), built at
+the same commit in run r14a, passed their check with the trial top
+(runs/r14a_eco1.rst, section 6). signoff/pending is empty, and `signoff
+lock` passes with the locked sources unchanged.
 Integration notes for the top are in doc/integration.rst.
 
-Release 1.0.1 differs from release 1.0 (commit e501617, run r12) in the
-following points. RTL, constraints and every flow stage script other than
-detailed route are unchanged.
-
-* The abstract leaves a clearance round every pin shape on its own layer,
-  so that each edge pin has a lane from the die edge and the M9 straps are
-  open. The abstract of release 1.0 obstructed every pin.
-* `make views-check` reads the abstract's pins against its obstructions,
-  and builds, routes and times a trial top from the views.
-* The shift-mode hand-off SDC is written with the sequential libraries that
-  sign-off reads (commit 11dbaf3). Release 1.0's named a reference register
-  6.9 ps under the mean clock arrival at SS.
-* Detailed route keeps routed V1 cuts 23 nm from the cells' own V1 cuts.
-  Four further draws of sign-off's DRC windows on release 1.0 each found one
-  V1.S.2 marker beside an ICGx8DC clock pin.
-* Each flow stage logs a digest of its database (section "Repeatability").
-
-In that run the kernel stopped the closed level's sign-off for want of
-memory, 15 minutes in, after two DRC draws and three insertion delay
-reports had been started beside it. It ran again alone in the same clone
-and build, with the command that `make signoff` gives, and passed, and the
-slack comparison, which had failed for want of its report, passed when run
-again. Every other step ran once.
-
-## Release 1.1, in progress
-
 Release 1.1 adds a per-group layer cap as a functional ECO on the recovered
-database of release 1.0.1. Two fields that release 1.0.1 ignores take a
-meaning: bit 20 of configuration beat 8 enables the cap, and bits 123 to 120
-of channel beat 0 give the group's cap minus one (doc/interface.rst,
-sections 2.2, 2.3 and 3.1). No port is added. A source that never sets bit
-20 of configuration beat 8 sees release 1.0.1's behaviour.
+database of release 1.0.1 (commit 09a9eb9, run r13). At the ports, two
+fields that release 1.0.1 ignores take a meaning: bit 20 of configuration
+beat 8 enables the cap (reset value 0, taken from a well-formed packet
+only), and bits 123 to 120 of channel beat 0 give the group's cap minus one,
+so that a capped group selects min(L, G) + 1 layers (doc/interface.rst,
+sections 2.2, 2.3 and 3.1). No port is added or changed, and a source that
+never sets bit 20 of configuration beat 8 sees release 1.0.1's behaviour.
 
-The RTL, model, testbench and case changes are one patch, eco/layer_cap.patch,
-which make applies to a copy of the frozen tree in build/lochsa_sus_eco1/src
-and synthesizes with the frozen script. `make eco1` inserts the changed
-register cones of the patched netlist into the recovered database
-(flow/eco1.mk), and the level `lochsa_sus_eco1` signs it off. The ECO
-database build/lochsa_sus_eco1/8_eco1.odb, with its GDS, is the one handed
-over in release 1.1, and the views are built from it.
-
-Release 1.1 is not made yet: its release run (r14, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` on a clean clone) has not run. On a working build
-(run r14a, runs/r14a_eco1.rst) the closed and recovered levels gave SIGNOFF
-PASS with `--record`. The ECO level failed frozen, power and ir on its
-configuration in its first run, and after the fix a whole run gave `SIGNOFF
-PASS lochsa_sus_eco1: 30 passed` (without `--release`), with every own check
-of the ECO database passing. The ECO added 73 cells (70 of the patched logic
-and 3 hold buffers), moved none, and rerouted 139 nets by sign-off's count.
-Its new paths have +585.3 ps of setup at SS and +1.7 ps of hold at FF,
-against +5.0 ps of hold in the recovered database. tb/pending no longer
-holds the locked row `lochsa_sus_eco1:*`, since nothing fails under it.
+The RTL, model, testbench and case changes are one patch,
+eco/layer_cap.patch, which make applies to a copy of the frozen tree in
+build/lochsa_sus_eco1/src (failing on any offset, fuzz or reject) and
+synthesizes with the frozen script. `make eco1` inserts the changed register
+cones of the patched netlist into the recovered database (flow/eco1.mk):
+73 cells added (70 of the patched logic and 3 hold buffers), 24 cells of the
+old cones removed, none moved, 139 nets rerouted by sign-off's count, the
+new flop on scan chain 20 (now 396 flops). The ECO database
+build/lochsa_sus_eco1/8_eco1.odb, with build/lochsa_sus_eco1/8_eco1.gds, is
+handed over, and the views are built from it. The frozen levels keep their
+configurations and sign off from `make signoff` as in release 1.0.1. Their
+stage scripts are locked, and their databases repeat run r13's up to
+placement; from the clock tree stage's known tie on they differ from r13's
+in detail (section "Repeatability").
 
 ## Targets and results
 
 The following table gives each target of the requirements against the
-latest measured figure, with the run that made it (runs/runs.rst) and its
-commit.
+latest measured figure on the database handed over, the ECO database
+(`lochsa_sus_eco1`), with the run that made it (runs/runs.rst) and its
+commit. The closed and recovered levels' own figures are in
+runs/r14_release.rst.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Selection time, worst-case group | at most 19,500 cycles | 17,821 cycles, sign-off's bench | r13, 09a9eb9 |
-| Setup at SS, 800 MHz, with OCV | slack at least 0 | +5.5 ps closed and recovered, sign-off | r13, 09a9eb9 |
-| Hold at SS, TT and FF | slack at least 0 | +5.1 ps at FF closed and recovered, sign-off | r13, 09a9eb9 |
-| Clock insertion delay at SS | at most 350 ps | 323.7 ps worst gated flop, routed (339.9 ps with derates) | r13, 09a9eb9 |
-| Clock slew at TT | at most 60 ps | 30.4 ps recovered, sign-off | r13, 09a9eb9 |
-| Signal slew | Liberty's 320 ps | 278.2 ps worst at FF, recovered, sign-off | r13, 09a9eb9 |
-| Starting utilization | 53% | 53.02%, floorplan check | r13, 09a9eb9 |
-| Outline | die 55,290 to 55,300 um2, aspect 1.499 to 1.501 | 288.036 x 191.970 um, 55,294.3 um2, 1.5004, sign-off | r13, 09a9eb9 |
-| Scan chains | at most 500 flops | 32 chains of 395 to 396, flushed in the routed netlist | r13, 09a9eb9 |
-| SLVT share, recovered database | at most 32% | 1.49% of 119,213 cells | r13, 09a9eb9 |
-| RVT share, recovered database | at least 35% | 82.42% | r13, 09a9eb9 |
-| Static IR drop per rail | at most 3% | 1.25% VDD, 1.45% VSS, sign-off, fed at the bump checkerboard | r13, 09a9eb9 |
-| Power on the workload at TT | reported | 59.21 mW closed, 59.16 mW recovered, of which 30.06 mW in the macros, sign-off | r13, 09a9eb9 |
-| Leakage of both databases | reported at TT and SS | closed 1.378 mW at TT, 2.088 mW at SS 100 C; recovered 1.368 and 2.016 mW; macros 1.289 mW of each (typical view) | r13, 09a9eb9 |
-| Placed cells | about 50,000 (estimate) | 101,810 at synthesis, 119,213 routed without taps and fill | r13, 09a9eb9 |
-| No timing lost in the recovery | every mode and corner, setup and hold | no scene loses, slack comparison of sign-off's figures | r13, 09a9eb9 |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 95%, sign-off | r13, 09a9eb9 |
-| Coverage, lines and branches | 90% each | 98.8% and 96.3%, sign-off | r13, 09a9eb9 |
-| Hand-off views against the database | within 2 ps | every arc within 0.001 ps, both modes' SDC reference pin within 0.079 ps of the mean clock arrival, at SS, TT and FF; abstract pins clear; trial top routed with 0 violations and every port path met, `make views-check` | r13, 09a9eb9 |
+| Selection time, worst-case group | at most 19,500 cycles | 17,821 cycles with the cap off, sign-off's bench on the patched RTL | r14, 758aca0 |
+| Setup at SS, 800 MHz, with OCV | slack at least 0 | +5.4 ps, sign-off (closed +5.4 ps) | r14, 758aca0 |
+| Hold at SS, TT and FF | slack at least 0 | +1.7 ps at FF, the scan path into the new flop's SI, sign-off (recovered +5.0 ps) | r14, 758aca0 |
+| Clock insertion delay at SS | at most 350 ps | 323.7 ps worst gated flop, routed (339.9 ps with derates); new flop 238.4 ps | r14, 758aca0 |
+| Clock slew at TT | at most 60 ps | 30.7 ps, sign-off | r14, 758aca0 |
+| Signal slew | Liberty's 320 ps | 276.1 ps worst at SS, sign-off | r14, 758aca0 |
+| Starting utilization | 53% | 53.02%, floorplan check | r14, 758aca0 |
+| Outline | die 55,290 to 55,300 um2, aspect 1.499 to 1.501 | 288.036 x 191.970 um, 55,294.3 um2, 1.5004, sign-off | r14, 758aca0 |
+| Scan chains | at most 500 flops | 32 chains of 395 to 396, 12,665 flops, flushed in the routed netlist | r14, 758aca0 |
+| SLVT share | at most 32% | 1.48% of 119,263 cells | r14, 758aca0 |
+| RVT share | at least 35% | 82.44% | r14, 758aca0 |
+| Static IR drop per rail | at most 3% | 1.25% VDD, 1.45% VSS, sign-off, fed at the bump checkerboard | r14, 758aca0 |
+| Power on the workload at TT | reported | 59.16 mW, of which 30.06 mW in the macros, sign-off | r14, 758aca0 |
+| Leakage | reported at TT and SS | 1.368 mW at TT, 2.016 mW at SS 100 C; macros 1.289 mW of each (typical view) | r14, 758aca0 |
+| Placed cells | about 50,000 (estimate) | 101,427 at the patched synthesis, 119,263 routed without taps and fill | r14, 758aca0 |
+| ECO bounds | cells moved 0, added at most 150, nets rerouted at most 300 | 0, 73 and 139, sign-off's goals | r14, 758aca0 |
+| No timing lost in the recovery and the ECO | every mode and corner at least 0; a loss over 2 ps explained | recovery: no scene loses; ECO: every scene above 0, the two FF scenes lose 3.4 ps of hold on the new flop's SI path (runs/r14_release.rst) | r14, 758aca0 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 95%, sign-off on the patched RTL | r14, 758aca0 |
+| Coverage, lines and branches | 90% each | 98.8% and 96.3%, sign-off on the patched RTL | r14, 758aca0 |
+| Hand-off views against the database | within 2 ps | arcs and input tables within 0.002 ps, edge limits within 0.02 ps, both modes' SDC reference pin within 0.059 ps of the mean clock arrival, at SS, TT and FF; abstract pins clear; trial top routed with 0 violations, every port path met, model within 5 ps of flat, `make views-check` | r14a, 758aca0 |
 
 The SRAM Liberty is typical only, so every figure that rests on it is an
 estimate.
@@ -169,6 +148,12 @@ clock tree stage, and global route, whose repair places the cells again,
 gave run r12's database once more. Detailed route then differs by the V1
 obstructions of release 1.0.1, and every later stage with it.
 
+In runs r14a and r14, with the stage scripts of commit 846f8ca, every stage
+up to placement gave run r13's digest, and the clock tree stage a digest of
+its own in each. Global route and every later stage then gave equal
+databases in both runs, the recovered database and the ECO database
+included (runs/r14_release.rst, section 5).
+
 On another machine of the same kind (15 cores, 47 GB), `make signoff
 THREADS=8` at commit bb7ee41 gave SIGNOFF PASS on both levels, with global
 route and the ECO's counts equal to run r12's (-18.7 ps, 69 hold buffers, 1
@@ -207,16 +192,13 @@ report, a review or a failing test. Coverage is part of CI from here on.
 
 ## Open items and known weaknesses
 
-Sign-off showed no miss on the two levels of release 1.0.1 in its release
-run r13, nor on the three levels of release 1.1 in the working run r14a, and
-tb/pending is empty. Beyond that:
+Sign-off showed no miss on the three levels of release 1.1 in its release
+run r14, and tb/pending is empty. That run was cut off before its views
+were built (runs/r14_release.rst, section 1). Beyond that:
 
-* Release 1.1's release run r14 has not run, and with it the views, the
-  view check and the trial top of the ECO database, and the figures of the
-  ECO database against the recovered one in a single run. The figures above
-  the targets table are release 1.0.1's.
 * The new logic's worst hold path at FF, the scan path into the new flop's
-  SI, has 1.7 ps of slack (run r14a). The ECO's hold repair timed that net on
+  SI, has 1.7 ps of slack (runs r14a and r14), the ECO level's worst hold
+  slack, against 5.0 ps in the recovered database. The ECO's hold repair timed that net on
   the extraction of its route before the splice, and its 4 ps margin was
   lost once the net was routed and extracted again. A margin of its own for
   the ECO, or a second repair round on the ECO's extraction, was not tried.
@@ -268,22 +250,23 @@ tb/pending is empty. Beyond that:
   load of 10 fF (doc/integration.rst, section 1).
 * The trial top is timed through the timing models and flat, with sign-off's
   OCV derate and clock uncertainty in both (`make views-top`), its own nets
-  repaired against the models' edge limits (50 buffers). On the recovered
+  repaired against the models' edge limits (50 buffers). On the ECO
   database of run r14a, inputs read within 0.02 ps of flat at SS setup and
-  up to 5.1 ps worse at FF hold, and outputs within 0.8 ps at SS and 5.0 ps
-  at FF (`s_axis_tready`, 4.96 ps better through the early model, loaded by
-  0.9 fF against the 10 fF at which its arc is exact); `make views-check`
-  passed there. The models of release 1.0.1 failed this comparison by up to
-  102.3 ps. A model session now takes 12 to 15 minutes and about 3 GB. The
-  clock arcs are taken at a sharp clock edge, which the ideal clock of the
-  trial top does not test. The views of the ECO database were not built.
+  up to 5.1 ps worse at FF hold, and outputs within 0.8 ps at SS and 4.96
+  ps better at FF hold (`s_axis_tready`, loaded by 13.7 fF in the top,
+  above the 10 fF at which its arc is exact), just inside the check's 5 ps
+  (doc/integration.rst, section 9). A model session takes 10 to 15 minutes
+  and about 3 GB. The clock arcs are taken at a sharp clock edge, which the
+  ideal clock of the trial top does not test.
 * The trial top clocks its registers at the mean clock arrival of the
   insertion delay reports that `make views` writes from the views' own
   database.
-* Each draw of the DRC deck runs on 116 of the die's 580 windows. Four
-  further draws ran on release 1.0's database and two on release 1.0.1's
-  (runs/r13_release.rst, section 3). The draws share many windows, and
-  how much of the die they cover together was not counted.
+* Each draw of the DRC deck runs on 116 of the die's 580 windows of 10 um,
+  and favours windows with more signal wire. Seeds 1 to 4 on the ECO
+  database covered 271 windows together (`make drc-windows`,
+  runs/r14a_eco1.rst, section 7): 200 of the 319 in the logic band and 71
+  of the 261 in the macro row. The other 309 windows were checked by no
+  draw on this database.
 * The IR drop assumes supply bumps of 16 um in a checkerboard, 24 um apart
   along rows 48 um apart (signoff/lochsa_sus.toml). Chip integration must
   give at least that density over the block.
