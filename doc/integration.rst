@@ -62,6 +62,11 @@ File                             Content
                                  clock pin
 ===============================  ==================================================
 
+Every SRAM write replaces the word, and the design relies on it. The kit's
+Verilog model of ``fakeram_256x128`` ORs a write into the old contents, and a
+netlist simulated with it gives wrong selections, so simulation needs a model
+that overwrites, such as the testbench's (``tb/models/fakeram_256x128.v``).
+
 Each timing model is written in a session with its corner alone, from the
 func constraints without the driving cells, the output load and the
 derates, so that none is counted twice into the arcs. The clock's insertion
@@ -250,7 +255,7 @@ to within these figures.
 ``rst_n`` is synchronous and active low. It is registered at the pin and
 spread by registered copies of equal depth, so a reset takes effect in the
 cycle after ``rst_n`` is sampled low, and both handshake outputs can rise in
-the cycle after the third edge at which it is sampled high
+the cycle after edge R+3, the fourth edge at which it is sampled high
 (``doc/interface.rst``, section 4). The block needs no reset for its
 datapath registers and none at power-up beyond one ``rst_n`` pulse of at
 least one cycle. After scan shift, functional operation starts with a reset.

@@ -59,9 +59,9 @@ functional operation ``scan_enable`` must be low.
 2.1 Packets
 -----------
 
-The input stream carries two kinds of packet. The value of ``s_axis_tuser`` on
-the first beat of a packet gives its kind, and ``s_axis_tuser`` on later beats
-is ignored. The following table gives the packet lengths.
+The input stream carries two kinds of packet. A source must drive
+``s_axis_tuser`` at its packet's kind on every beat; the block reads it on the
+first beat only. The following table gives the packet lengths.
 
 =============  ================  =====  ==============================================
 Packet         ``s_axis_tuser``  Beats  Content
@@ -75,7 +75,8 @@ whichever comes first. A packet is well formed when ``s_axis_tlast`` is high on
 its last beat and on no other. A packet that ends early, or reaches its full
 length with ``s_axis_tlast`` low, is malformed. The beat after the end of a
 packet is the first beat of the next packet, so a missing ``s_axis_tlast`` costs
-at most the packet that lost it.
+a channel packet at most that packet, and sets the configuration error when a
+configuration packet loses it (section 2.3).
 
 2.2 Channel packet
 ------------------
@@ -137,9 +138,12 @@ already takes the new values.
 ----------------
 
 The block holds two groups: one being selected and one loaded behind it.
-``s_axis_tready`` is low between packets while no bank set is free, and high
-during a packet. It is low during reset (section 4). A configuration packet is
-accepted under the same rule, so it can wait behind a full bank.
+``s_axis_tready`` is high during a packet, and between packets while a bank set
+is free. A group's set is freed at the end of the first cycle in which its last
+result beat is valid, whether or not the beat transfers, and a group that is
+not selected holds its set in the same way. ``s_axis_tready`` is low during
+reset (section 4). A configuration packet is accepted under the same rule, so
+it can wait behind a full bank.
 
 3 Output stream
 ===============
@@ -206,9 +210,12 @@ its first beat.
 
 The beat of a layer is released when the next layer's user is known or the
 selection ends, so the last beat can carry ``m_axis_tlast``. Selection pauses
-while ``m_axis_tready`` holds the stream, and no beat is ever dropped.
-``m_axis_tvalid`` can stay low for up to a few hundred cycles between the beats
-of one group.
+while ``m_axis_tready`` holds the stream, and no beat is ever dropped. While
+``m_axis_tready`` is high, the beats of one group are at most 1,149 cycles
+apart by the RTL's schedule. The longest gaps come early in a group of 64
+users with none dropped, where a reciprocal square root, the rebuild of a basis
+vector and a projection pass of 16 batches of 64 cycles lie between two
+winners (specification, section 3.5).
 
 4 Reset
 =======
@@ -230,7 +237,9 @@ sink sees it without ``m_axis_tlast``. The tags of every group that had not
 sent its last result beat by edge E are lost: no result beat ever carries them.
 After reset the next beat accepted is the first beat of a new packet. The rest
 of a packet cut by the reset therefore arrives as a new packet that ends
-early, and is answered as a malformed packet.
+early. The rest of a channel packet is answered as a malformed channel packet,
+one ``len_err`` beat with the tag of the rest's first beat, and the rest of a
+configuration packet sets the configuration error.
 
 The configuration after reset is the following.
 
@@ -273,10 +282,14 @@ the configuration error stood) with the cap    is the single flagged beat of sec
 enabled
 Channel packet after reset, before any         The cap enable is 0, so G is ignored and the
 configuration packet                           group selects up to 16 layers
-Group arrives while both bank sets hold        ``s_axis_tready`` stays low until the selected
-groups                                         group's selection ends and its set is freed
-End of selection and first beat of the next    The freed set can be claimed in the cycle
-group in the same cycle                        after the end, never in the same cycle
+Group arrives while both bank sets hold        ``s_axis_tready`` stays low until the end of
+groups                                         the first cycle in which the older group's
+                                               last result beat is valid, which frees its
+                                               set, and rises in the next cycle
+End of selection (the first cycle in which     The freed set can be claimed in the cycle
+the group's last result beat is valid) and     after the end, never in the same cycle
+first beat of the next group in the same
+cycle
 Result back-pressure                           Selection pauses at the next layer. Loading goes
                                                on while a bank set is free
 Reset and a beat at edge E                     The beat transfers, since the handshake

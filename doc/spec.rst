@@ -278,9 +278,10 @@ cap can only end a selection sooner, so it leaves the worst case unchanged.
 
 All ten macros are ``fakeram_256x128``: 256 words of 128 bits, one port, read
 data valid in the cycle after a read with ``ce_in`` high. The macro has no
-write mask, so every write is a whole word. The kit's model ORs a write into
-the old contents. The project's simulations use a model that overwrites, and
-no design behaviour relies on either. The following table gives their
+write mask, so every write is a whole word. Every write replaces the word, and
+the design relies on it. The kit's Verilog model ORs a write into the old
+contents, so simulation needs a model that overwrites, such as the
+testbench's (``tb/models/fakeram_256x128.v``). The following table gives their
 contents.
 
 ==========================  =====================  =========================================
@@ -341,9 +342,13 @@ Clock gates are ICG cells in ``sus_clock_gate``, with SE on ``scan_enable``,
 on each user's register group in ``sus_select``, the basis registers, the
 pending configuration and idle lanes. Each gate drives its registers directly,
 so it takes the place of a leaf buffer rather than adding a stage. The clock
-tree stage splits a group of more than 32 registers by location among copies
-of its gate, which share the enables, and gives a copy of more than 16
-registers an ICGx8DC. The 156 gates of the RTL become 416 in the layout.
+tree stage splits a gate's registers by location among copies of the gate,
+which share the enables, until each copy drives at most 16 registers within
+30 um in x plus y (``GATE_GROUP_LIMIT`` and ``GATE_GROUP_SPAN_UM`` in
+``flow/settings_route.mk``), and gives a copy of more than 8 registers an
+ICGx8DC and the others an ICGx4. The 156 gates of the RTL are 1,340 in the
+ECO database of release 1.1, each with SE on ``scan_enable`` (scan enable
+check of run r14).
 
 5.4 Insertion delay budget
 --------------------------
